@@ -1,0 +1,238 @@
+NDEC plan
+=========
+
+NDEC is the navigation-message decoder of the GNSS receiver SoC. It takes soft symbols from the tracking engine, deinterleaves them, decodes Galileo I/NAV, F/NAV and E6-B pages with a Viterbi decoder and LEO codewords with a layered min-sum LDPC decoder, checks CRC-24Q on every page, reassembles HAS messages with a GF(256) engine, and sends decoded words to the position engine. It is built in sky130hd on the approved cell list, at 80 MHz on ``core_clk`` at ss, 1.60 V, 100 C. The ports and registers are specified in the interface document; this document gives the decoding rules, the structure and the physical plan. The Python model in model/ implements the decoding rules bit for bit, and where this text and the model disagree the text is corrected.
+
+The block is one flat level of about 36,000 placed cells and ten SRAM macros.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Input stage
+     - ``ndec_sym_in``
+     - sym_clk, core_clk
+     - AXI4-Stream slave, 16-beat asynchronous FIFO with Gray pointers.
+   * - Deinterleaver
+     - ``ndec_deint``
+     - core_clk
+     - Two page slots in DEINT, packet checks, reads in decoder order, hands pages to the decoders.
+   * - Viterbi decoder
+     - ``ndec_vit``
+     - core_clk
+     - 32 ACS units, sliding-window traceback from SURV, page buffer, CRC.
+   * - LDPC decoder
+     - ``ndec_ldpc`` with ``ndec_ldpc_ctrl``, ``ndec_ldpc_lane``, ``ndec_ldpc_rotator``
+     - core_clk
+     - Layered offset min-sum on 16 lanes, APP and CHK memories, early stop, CRC.
+   * - CRC
+     - ``ndec_crc24q``
+     - core_clk
+     - CRC-24Q, one in each decoder.
+   * - HAS
+     - ``ndec_has``, ``ndec_gf_engine``
+     - core_clk
+     - HAS page store, page-information FIFO, GF(256) row engine.
+   * - Output
+     - ``ndec_out``
+     - core_clk
+     - Round-robin arbiter, 16-word FIFO, AXI4-Stream master.
+   * - Registers
+     - ``ndec_regs``
+     - ctl_clk
+     - AXI4-Lite slave, configuration, status, interrupt.
+   * - Wrappers
+     - ``ndec_sram_*``, ``ndec_pin_driver``, ``ndec_clock_gate``, ``ndec_sync``, ``ndec_reset_sync``
+     -
+     - Kit macros, SRAM pin drivers, sdlclkp clock gates, synchronizers.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Macro
+     - Kit cell
+     - Use
+   * - DEINT
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - Two page slots of 1,024 symbols, two symbols a word.
+   * - APP0 to APP3
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 8-bit APP LLRs; one address holds the 16 LLRs of one block column.
+   * - CHK0 to CHK2
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 6-bit check messages; one address holds the 16 messages of one nonzero circulant.
+   * - SURV
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - Survivor decisions, 32 a word, two words a trellis step, 128 steps.
+   * - HAS
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 32 HAS pages of 16 words, 14 used.
+
+Every macro runs on ``core_clk``; port 0 writes and port 1 reads. An address and data presented in cycle t are latched at the edge that ends cycle t. A read issued in cycle t returns the word written by a write issued in an earlier cycle, and the old word if the write is issued in the same cycle t. The read data leaves the macro after the falling edge of cycle t+1 and is captured by the wrapper's register at the end of t+1, so the unit sees it in cycle t+2.
+
+Deinterleaving
+--------------
+
+DEINT holds slot 0 at addresses 0 to 511 and slot 1 at 512 to 1023. Received symbol n of a page goes to address ``512*slot + n/2``, bits 3:0 for even n and 7:4 for odd n, written two symbols a cycle from the FIFO.
+
+A Galileo block of N columns and 8 rows is written column by column by the transmitter and sent row by row, so the decoder's symbol ``8c + r`` (column c, row r) is received symbol ``N*r + c`` of the block. The deinterleaver reads one symbol a cycle in decoder order and gives the Viterbi decoder a pair (decoder symbols 2t and 2t+1) every two cycles. For I/NAV the even part is received symbols 0 to 239 and the odd part 240 to 479, each a block of 30 columns. LEO symbols are not interleaved: the deinterleaver reads two symbols a cycle in received order, and received symbol n is codeword bit n.
+
+Pages are handed to the decoders in the order in which they were completed. DEINT has one read port, so one page is read at a time. The slot is free again once its last symbol has been read.
+
+Viterbi decoder
+---------------
+
+The code is Galileo's K = 7, rate 1/2 code with generators 171 and 133 (octal), the second output inverted. The state after step t holds the last six input bits, the newest in bit 5: ``state' = (b << 5) | (state >> 1)``. With ``R = {b, state[5:0]}`` (b in bit 6), the two coded symbols of the step are ``c1 = parity(R & 7'o171)`` and ``c2 = ~parity(R & 7'o133)``, sent in that order.
+
+Branch cost of a soft symbol s (4-bit signed) against a coded bit c: ``7 - s`` for c = 0 and ``s + 8`` for c = 1, from 0 to 15. The branch metric is the sum for the step's two symbols, 0 to 30. Path metrics are 9-bit and wrap modulo 512; a metric a is smaller than b when ``(a - b) mod 512`` is 256 or more. At the start of each page part, state 0 has metric 0 and every other state 64. New state j (j = k or k + 32) is reached from old states 2k and 2k+1; the candidate from 2k+1 wins only if it is strictly smaller, and the decision bit is 1 when it wins. The largest spread of the metrics is 6 x 30 = 180 plus one branch, below 256, so the modular compare is exact.
+
+Hardware: ACS unit k serves the butterfly of old states 2k and 2k+1. In the first cycle of a step the 32 units form new states 0 to 31 and hold them in a 32 x 9-bit register, in the second they form 32 to 63, and all 64 metrics load together at the end of the second cycle. The path-metric loop is one cycle. The 32 decisions of each cycle are one SURV word: step t, half h is at address ``(2t + h) mod 256``, decision of new state j in bit ``j mod 32``.
+
+Traceback uses windows of W = 40 bits and a depth of D = 40 steps, from a fixed start state 0. In a part of N steps (N includes the 6 tail steps), window k = 0, 1, ... is decoded as follows. Let ``e = 40(k+1) + 39``. If ``e < N - 1`` the traceback starts from state 0 after step e and outputs the bits of steps 40k to 40k + 39. Otherwise it starts from state 0 after step N - 1 and outputs the bits of steps 40k to N - 7, and the part ends. Tracing back from state j after step t reads decision d of j at step t, outputs bit ``j >> 5`` for step t, and moves to state ``((j << 1) & 63) | d`` after step t - 1. Traceback reads one SURV word a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page
+     - Parts
+     - Steps N a part
+     - Data bits kept
+   * - I/NAV
+     - 2
+     - 120
+     - 114 a part, 228 in all
+   * - F/NAV
+     - 1
+     - 244
+     - 238
+   * - E6-B
+     - 1
+     - 492
+     - 486
+
+Decoded bits are written into a 16-word page buffer by bit index, which also undoes the reversed order of each window. When the page is complete the CRC is formed, the header is written, and the page is offered to the output arbiter and, for E6-B, to the HAS store. The decoder takes the next page when the buffer has been emptied.
+
+LDPC decoder
+------------
+
+The LEO codes are the project's own quasi-cyclic codes with 16 x 16 circulants over 24 block columns, 384-bit codewords, and 12, 8 or 6 block rows for rates 1/2, 2/3 and 3/4. The codes are systematic: the information bits are the first 192, 256 or 288 codeword bits. Circulant shift s joins check r (0 to 15) of a block row to bit ``(r + s) mod 16`` of a block column. The base matrices, the order in which each layer reads its columns, and the chosen schedule are listed in the section "LEO codes", which model/ldpc_codes.py generates.
+
+Numbers: a symbol s gives the initial APP ``2s``. APP values are 8-bit and saturate to -127 to 127; check messages R are 6-bit and saturate to -31 to 31. The hard decision of an APP is 1 when it is negative.
+
+Layer processing for each check r of the layer, over its d columns in read order:
+
+1. ``Q = sat(APP - R_old)``, with ``R_old = 0`` in the first iteration.
+2. min1 is the smallest ``|Q|``, idx1 the first position where it occurs, min2 the smallest of the others, and the sign parity the XOR of the signs (Q < 0 is negative).
+3. For position i, ``m = (i == idx1) ? min2 : min1``, ``mag = min(max(m - 1, 0), 31)``, and R_new has that magnitude and the sign parity XOR the sign of that position's Q.
+4. ``APP_new = sat(Q + R_new)``, written back; R_new replaces R_old.
+
+Hardware: 16 lanes, one a check of the current layer. The controller reads a layer's columns on consecutive cycles. The read rotator aligns each column to the lanes (lane r takes element ``(r + s) mod 16``), each lane forms Q, keeps it in a 16-entry FIFO and updates min1, min2, idx1 and the sign parity. After the last column the lanes form R_new and APP_new in the same column order, the write rotator undoes the shift, and APP and CHK are written back. Lanes keep two sets of min state so that one layer's output phase runs while the next layer is read.
+
+Pipeline, in cycles after the layer's first read (column at read position p is read at p): read issue 0, capture 1, rotate 2, Q and min update 3; the last min is ready at d + 2, R_new and APP_new at d + 3, rotate back at d + 4, write issue at d + 5, and the register that carries data to the far side of the macro row drives port 0 at d + 6. So the column at position p is written at ``d + 6 + p``, one cycle inside the limit of d + 7 between an LLR's read and its write-back.
+
+A layer never stalls once its first read is issued. The first read of a layer waits until all of these hold:
+
+1. The reads of the previous layer are done.
+2. Its writes cannot overlap the previous layer's: it starts at least ``2*d_prev - d`` cycles after the previous layer's first read.
+3. For every column that it reads at position p, any write of that column still outstanding from an earlier layer (of this or the previous iteration) is issued in a cycle before ``start + p``.
+4. For the first layer of an iteration, the last write of the previous iteration has been issued, so that the stop decision is known.
+
+Condition 3 covers every earlier layer, not only the previous one, and the controller keeps the cycle of the outstanding write of each of the 24 columns to apply it.
+
+Stop condition: an iteration ends decoding if, for every layer, the parity of the hard decisions of the APP values read for each check is 0, and no APP written in the iteration has a hard decision different from the value read for it in the same layer. With ``CTRL.ldpc_early_stop`` at 0 all 10 iterations run; the header's converged bit still reports whether the condition held in the tenth.
+
+A codeword is handled in three phases. Load: 192 DEINT reads of two symbols, eight for each block column, and one APP write a column. Decode: iterations as above, at most 10. Output: the information columns are read from APP, their hard decisions packed into the output buffer, the CRC is formed over the information bits, the header is written, and the message is offered to the arbiter. The decoder loads the next codeword while the previous message waits for the arbiter.
+
+Cycle budget, rate 1/2 with all ten iterations: 80 nonzero circulants give 80 reads an iteration, the waits of the chosen schedule are listed under "LEO codes", the load takes 192 cycles and the output about 30. The throughput figure counts from the first DEINT read of the codeword to the acceptance of its message's last word, and must be at most 2,000 cycles. The testbench measures the same interval from the acceptance of the packet's last beat, which starts later than the first DEINT read, so its figure is an upper bound of the defined one.
+
+LEO codes
+---------
+
+Generated by model/ldpc_codes.py; the tables are written by that script.
+
+.. include:: ldpc_codes.inc
+
+HAS and CRC
+-----------
+
+CRC-24Q uses the polynomial 0x1864CFB, an initial value of 0, no reflection and no final XOR, over bits in transmitted order. A page's CRC is good when the CRC of its covered bits followed by its 24 CRC bits is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page
+     - Covered bits
+     - CRC bits
+   * - I/NAV
+     - even part bits 0 to 113, odd part bits 0 to 81 (196 bits)
+     - odd part bits 82 to 105
+   * - F/NAV
+     - bits 0 to 213
+     - 214 to 237
+   * - E6-B
+     - bits 0 to 461
+     - 462 to 485
+   * - LEO
+     - information bits 0 to k - 25
+     - k - 24 to k - 1
+
+An E6-B page's bits 0 to 13 are reserved, bits 14 to 461 are the 448-bit HAS page, and bits 14 to 37 its header. The HAS store and GF engine are specified in the interface document. GF(256) uses the polynomial 0x11D. The engine has four multipliers, one for each byte of a word, and reads the 32 slots for each of the 14 words.
+
+Clock domains and crossings
+---------------------------
+
+``ctl_clk`` comes from the same root as ``core_clk`` and its edges coincide with every second ``core_clk`` edge, so paths between them are timed as ordinary synchronous paths of 12.5 ns. The core keeps a phase signal from a register that toggles on every ``ctl_clk`` edge: a core register samples it, and the two are equal in the core cycle that ends on a ctl edge. A strobe from the ctl side acts only in that cycle, so it acts once. An event from the core is held in a sticky register until the end of that cycle, when the ctl side takes it, so a one-cycle event is never lost.
+
+``sym_clk`` is asynchronous. Only the FIFO's Gray pointers and the resets cross it, through two-flop synchronizers. The FIFO words are read in the core domain only after the synchronized write pointer shows them written, so they are a qualified crossing.
+
+Resets
+------
+
+Each of the three reset pins goes through ``ndec_reset_sync`` in its own domain, and ``sym_rst_n`` and ``core_rst_n`` also through one in the other domain of the FIFO. The synchronizers sample the pin on the clock, so a reset both starts and ends on a clock edge of the domain it clears. Asserting ``ctl_rst_n`` or ``core_rst_n`` alone therefore changes the registers of one domain on an edge that the other domain shares, and the paths from those registers into the other domain are timed like any other. In scan mode the pins drive the resets directly. The minimum assertion of 100 ns and what each reset clears are given in the interface document.
+
+Clock gating and test
+---------------------
+
+Each decoder and the GF engine clock their datapath registers through an ``ndec_clock_gate`` (sdlclkp) that is enabled while the unit has work, with ``scan_en`` as its test enable. Full scan uses sdfxtp and sdfrtp: eight chains on ``core_clk``, one on ``ctl_clk`` and one on ``sym_clk``, stitched by placement. Chains never cross a clock domain, because no lockup latch is available, and no chain ends on the first stage of a synchronizer. The scan ports stand in the RTL with ``scan_out`` tied low until stitching.
+
+Floorplan
+---------
+
+The die is 1.6:1, sized so that the synthesized cells and the macros fill 46% of the core at the floorplan. The macros take 2.01 mm2 (eight 479.78 x 397.5 um macros, DEINT and HAS). With the measured synthesized cell area A, the core area is ``(A + 2.01 mm2) / 0.46`` and its height the square root of that over 1.6. The flow computes the outline from the synthesis report, and the figures of each run are in runs/.
+
+- North row, flush with the north core edge, orientation FS so that dout1 and clk1 face south: SURV, APP0, APP1, CHK0, 60 um apart.
+- South row, flush with the south core edge, orientation N so that dout1 and clk1 face north: CHK1, APP2, APP3, CHK2, under the north row.
+- DEINT in the south-west corner, orientation N.
+- HAS at the east end of the middle band, on the mid-line.
+- The LDPC lanes and rotators sit in the middle band between the rows. The Viterbi decoder sits west of the lanes under SURV. CRC, GF engine and output sit around HAS, with the ``msg_`` output registers near the east edge. The input FIFO and register file sit near their pins at the west edge.
+
+Only orientations N, FS, FN and S are used, because the macros' supply pins are vertical met4 stripes. Clock, reset, symbol, control and test pins are on the west edge and the message output on the east edge. Signals route on met1 to met4; met5 carries power only.
+
+Clocks
+------
+
+The latency from each clock pin to any flop or macro clock pin is at most 3.5 ns with skew within 0.6 ns, and the largest clock cell allowed is clkbuf_8. The ``core_clk`` pin is on the west edge at the core's mid-line. A spine runs west to east along the mid-line, repeated about every 500 um by clkbuf_8, and ribs go north and south to the macro rows and the twenty macro clock pins. Budget at ss: about 0.7 ns for each mm of spine and rib, 0.5 ns for a clock gate and 0.5 ns for the leaf level, so a flop 3.0 mm of tree path away sees about 3.1 ns and a macro pin 3.2 mm away about 2.7 ns. The ``ctl_clk`` tree is balanced to ``core_clk``'s mean latency, because ctl and core paths are timed together. The ``sym_clk`` tree is local to the input stage.
+
+Power
+-----
+
+met1 follow-pin rails, met4 vertical straps and met5 horizontal straps at the SoC top's met5 pitch (27.2 um with 1.6 um straps). met5 forms the block's supply pins. Macros join the grid through met5 straps over their met4 supply pins. Static IR drop is at most 3% per rail with 5 mW counted for every macro.
+
+Timing budgets
+--------------
+
+- ``core_clk``: 12.5 ns less 0.4 ns uncertainty and 5% derates leaves about 11.3 ns from flop to flop. At ss a full adder or a mux4 takes about 1.2 ns.
+- SRAM read: data at about 6.8 ns after the rising edge (the falling edge plus 0.34 to 0.48 ns typical, with the 10% derate for a typical-only view), so about 5 ns remain to the capture register. These figures rest on typical Liberty and are estimates. The kit's cells slow by 1.65 to 2 times from tt to ss, and a read twice as slow still lands at about 7.2 ns.
+- Ports, from the mean clock arrival at the registers: ``sym_`` inputs 6.9 ns of 15.27, ``msg_`` outputs 5.6 ns of 12.5, ``ctl_`` inputs 10 ns and outputs 12.5 ns of 25. Every port is registered next to its pin. Minimum input and output delays are 0.
+- The FIFO's Gray pointers cross through two-flop synchronizers with a maximum delay of one ``core_clk`` period and no hold check.
+
+Approved cell list
+------------------
+
+The restricted set-up is derived from the kit at build time. It excludes every cell with a _12 or _16 drive suffix (clock buffers and decap_12 included), the a2111, o2111, a41 and o41 families, the dlygate and dlymetal cells, and every stand-alone latch, found by the latch group in its Liberty rather than by name (this also catches lpflow_inputisolatch_1). Integrated clock gates (dlclkp, sdlclkp) have no latch group and stay. The tools get dont-use lists and run-time Liberty copies, and a check reads every netlist from synthesis through the last ECO and fails on any excluded cell.
