@@ -46,9 +46,9 @@ What each reset clears:
      - Pages already complete in the deinterleaver, the decoders, the HAS store, the output, the registers.
    * - ``core_rst_n``
      - Both halves of the symbol FIFO, the deinterleaver, every decoder, the HAS store and its page-information FIFO, the GF engine, the output FIFO and ``msg_tvalid``, and the core-side status and counters.
-     - Registers at ctl-side addresses (configuration, rate table, GF coefficients, interrupt status and enable).
+     - The registers that hold configuration (``CTRL``, ``LEO_RATEn``, ``GF_COEFn``), ``IRQ_STATUS`` and ``IRQ_ENABLE``.
    * - ``ctl_rst_n``
-     - Every register at a ctl-side address, the AXI4-Lite handshakes and ``ctl_irq``.
+     - ``CTRL``, ``LEO_RATEn``, ``GF_COEFn``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the AXI4-Lite handshakes and ``ctl_irq``. Core events that occur while it is asserted are not recorded.
      - Core-side state. A GF run or a HAS free that was already accepted completes.
 
 While a reset is in effect the interface behind it accepts nothing: ``sym_tready`` is low until both FIFO halves are out of reset, ``msg_tvalid`` is low during a core reset, and all AXI4-Lite ready outputs are low during a ctl reset. During a core reset alone, ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` stay low for core-side addresses (0x100 to 0x1FF) until the core has left reset, and ctl-side addresses work normally. The first transfer in the cycle after a reset ends is accepted normally.
@@ -306,7 +306,7 @@ Addresses from 0x100 to 0x1FF are core-side: they read or act on state in the ``
      - 0
      - ``[0]`` busy.
 
-A refused write changes nothing, answers SLVERR and sets ``IRQ_STATUS.gf_refused``. Reads of ``IRQ_STATUS`` show events up to the cycle before the read. An event and a write of 1 to its bit in the same cycle leave the bit set.
+A refused write changes nothing, answers SLVERR and sets ``IRQ_STATUS.gf_refused``. Writes to read-only registers are ignored and answer OKAY, and reads of write-only registers return 0 with OKAY. ``GF_COEFn`` is stored on the ctl side, so a core reset leaves it unchanged. The busy bits of ``STATUS`` and ``GF_STATUS`` read 1 from the ctl cycle after a start is accepted. Reads of ``IRQ_STATUS`` show events up to the cycle before the read. An event and a write of 1 to its bit in the same cycle leave the bit set.
 
 Events
 ------
@@ -360,3 +360,9 @@ Where requests meet
      - The page stays in its slot until the decoder is free. Pages are handed to decoders in the order in which they were received.
    * - Page-information FIFO full.
      - The HAS page is dropped as above.
+   * - A core-side access accepted in the ctl cycle in which the core enters reset.
+     - It has no effect, reads 0 and answers SLVERR.
+   * - ``GF_CTRL`` start while the previous GF message still waits for the arbiter.
+     - Accepted. The engine is busy at once but begins reading when the previous message has left its buffer, so gf_done follows that message.
+   * - A slot freed by a held ``HAS_FREE`` that received a page during the run.
+     - The free applies to the slots as written, so that page is freed too. Firmware avoids this by not freeing slots that may be refilled during a run.

@@ -1,0 +1,94 @@
+NDEC design review
+==================
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix that is now in the plan, and the test or run that covers it. A second reading of the plan added rows 14 to 16. Covers that come with a later stage say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - A layer of degree 8 followed by one of degree 6 with no shared column: the second layer writes from cycle 20 while the first still writes up to 21, so port 0 of every APP and CHK macro gets two writes in one cycle.
+     - high
+     - The next layer starts at least ``2*d_prev - d`` cycles after the previous one, and the lanes keep two sets of min state.
+     - Assertion of one write a cycle on each port 0 in the LDPC RTL, active in every bench run; runs leo_r12, leo_r23, leo_r34.
+   * - 2
+     - Layer L (d = 7) reads column 5 first and writes it in cycle 13, and layer L+1 reads column 5 in cycle 13 as well. Port 1 returns the old LLR and the update of L is lost.
+     - high
+     - A shared column is read only in a cycle after the write of it has been issued.
+     - Assertion that no address is read in the cycle in which it is written; the model and bench compare decoded words for every rate.
+   * - 3
+     - A beat was taken as an interleaver column, but the interleaver sends rows. Column-based addressing scrambles every Galileo page, and rows of 61 and 123 symbols straddle beats.
+     - high
+     - A beat is eight consecutive received symbols. DEINT is written by received index, and decoder symbol ``8c + r`` is read from received index ``N*r + c``.
+     - Runs inav, fnav and e6b with model-generated pages.
+   * - 4
+     - An E6-B page's CRC is known only after bit 486, but the header that carries it goes first.
+     - medium
+     - Each source builds its whole message in its own buffer and asks the arbiter only when it is complete.
+     - Runs backpressure and workload, with Viterbi and LDPC messages finishing together.
+   * - 5
+     - In the first cycle of a step ACS 0 and 1 write new states 0 and 1, and in the second cycle ACS 0 needs the old states 0 and 1 for new state 32.
+     - medium
+     - First-cycle results are held in a 32 x 9-bit register and all 64 metrics load together at the end of the second cycle.
+     - Runs inav, fnav and e6b against the model.
+   * - 6
+     - ``sym_rst_n`` pulses with write pointer 9 and read pointer 4, and the reader delivers stale words. With ``core_rst_n`` alone the reader re-delivers old words and ``sym_tready`` stays high.
+     - high
+     - Either reset clears both FIFO halves, ``sym_tready`` stays low until both are out of reset, and the deinterleaver drops the open page.
+     - Run resets: each reset alone in mid-packet, and an access in the first cycle after release.
+   * - 7
+     - ``core_rst_n`` is held low alone for 1 us while firmware frees a slot. The write completes with OKAY and is lost.
+     - medium
+     - ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` stay low for core-side addresses until the core has left reset.
+     - Run resets, with register accesses during a core reset.
+   * - 8
+     - A pop request held for one ``ctl_clk`` cycle is seen on two ``core_clk`` edges and pops two entries. A one-cycle core event falls between ctl edges and raises no interrupt.
+     - high
+     - A phase signal from a ctl toggle register lets a request act only in the core cycle that ends on a ctl edge. Core events stay sticky until the ctl side takes them.
+     - Run has (every HAS_INFO read checked against the expected entries) and run registers (every event raises its interrupt bit once).
+   * - 9
+     - A layer of d = 7 whose column 5 waits 3 cycles: column 0's write lands at d + 9, over the limit of d + 7.
+     - medium
+     - A layer never stalls once its first read is issued. All waiting happens before the first read.
+     - Assertion of the read-to-write distance in the LDPC RTL, active in every bench run.
+   * - 10
+     - lpflow_inputisolatch_1 has a latch group but matches neither dlx* nor dlr*, so a name-based exclusion lets it through.
+     - medium
+     - Latches are excluded by the latch group in the Liberty.
+     - The excluded-cell check on every netlist, seen to fail on a planted netlist with that cell.
+   * - 11
+     - A centre-fed H-tree from a west pin is about 3.5 mm to the tips before the local tree, so flops see 4.9 to 6.3 ns against the limit of 3.5 ns.
+     - high
+     - A west-to-east spine on the mid-line from a mid-height pin, repeated about every 500 um, with ribs, and a per-level budget at ss.
+     - The latency and skew script at every corner on the routed design (clock-tree stage, not yet run).
+   * - 12
+     - The 10% derate on the SRAM read covers neither 1.60 V nor 100 C. The kit's 100 C typical view of an older 32x256 macro gives 5.9 to 7.8 ns after the falling edge.
+     - medium
+     - No logic between dout1 and the capture register, optional useful skew within the skew limit, and the read-path slack reported as an estimate with the risk figures.
+     - The sign-off timing run, with the read-path slack in the run record (routed stage, not yet run; placement figure in runs/).
+   * - 13
+     - One APP read address drives four macros in two rows. At ss a dfxtp_4 gives 0.077 ns and a buf_8 0.047 to 0.065 ns at one pin, so about 200 pins fail the 0.04 ns slew limit.
+     - medium
+     - Each macro gets its own copy of each address and mask net, ending in two inverters, the last a clkinv_8 placed against the pin.
+     - The sign-off electrical check at every corner (routed stage, not yet run).
+   * - 14
+     - Three layers of degree 7: L+1 shares only column A with L, and L+2 first reads column G, which is last in L and absent from L+1. L writes G at cycle 19, but L+2 reads it at 16 and later overwrites L's update, while CHK keeps L's new message.
+     - high
+     - The start condition on outstanding writes applies to every earlier layer, across iteration boundaries. The controller keeps the cycle of the outstanding write of each of the 24 columns.
+     - Assertion in the LDPC RTL that no column is read while a write of it is outstanding; the model's schedule, and runs leo_r12, leo_r23 and leo_r34 against it.
+   * - 15
+     - ``ctl_rst_n`` falls just before the core edge that samples the GF start request. The request drops inside the setup window of several core flops, and the engine can stay busy for good because the core was never reset.
+     - high
+     - Every reset synchronizer samples its pin on the clock for assertion as well as release, so a reset changes a domain's registers only on a clock edge, and the paths from them into the other domain are timed. Scan mode takes the pins directly.
+     - Run resets (ctl reset alone during GF runs and register traffic); sign-off timing of the ctl to core paths (routed stage, not yet run).
+   * - 16
+     - Firmware starts the GF engine and frees the slots of the message. A page decoded during the 448-cycle run is stored in a freed slot and overwrites words the engine has yet to read, and the mixed row leaves as a normal message.
+     - high
+     - A ``HAS_FREE`` write during a run is held and takes effect when the run ends.
+     - Run has (a free written during a run, with a page stored during the run).
