@@ -1,8 +1,3 @@
-"""LEO quasi-cyclic LDPC codes: design, schedule figures and generated tables.
-
-Run as a script to rewrite doc/ldpc_codes.inc and rtl/ndec_ldpc_code_rom.sv.
-"""
-
 import functools
 import itertools
 import os
@@ -157,19 +152,46 @@ def row_targets(layer_count, edges):
     return [low] * (layer_count - extra) + [low + 1] * extra
 
 
+def parity_rows(rng, layer_count):
+    """Dual-diagonal parity part over a shuffled row order.
+
+    Parity column j > 0 joins rows order[j-1] and order[j], column 0 joins the
+    first, middle and last row of the order. The shuffle keeps the two rows of a
+    column apart in layer order, so consecutive layers share no parity column.
+    """
+    rows = list(range(layer_count))
+    while True:
+        rng.shuffle(rows)
+        if all(abs(a - b) >= 2 for a, b in zip(rows, rows[1:])):
+            break
+    middle = layer_count // 2
+    parity = [tuple(sorted((rows[0], rows[middle], rows[-1])))]
+    for j in range(1, layer_count):
+        parity.append(tuple(sorted((rows[j - 1], rows[j]))))
+    return parity
+
+
 def build_support(rng, layer_count, info_degrees):
-    parity_degrees = [3] + [2] * (layer_count - 1)
-    degrees = info_degrees + parity_degrees
-    targets = row_targets(layer_count, sum(degrees))
-    capacity = list(targets)
+    info_columns = COLUMNS - layer_count
+    parity = parity_rows(rng, layer_count)
+    edges = sum(info_degrees) + sum(len(rows) for rows in parity)
+    capacity = row_targets(layer_count, edges)
     pair_use = {}
     support = [None] * COLUMNS
-    columns = list(range(COLUMNS))
+    for index, rows in enumerate(parity):
+        support[info_columns + index] = rows
+        for r in rows:
+            capacity[r] -= 1
+        for pair in itertools.combinations(rows, 2):
+            pair_use[pair] = pair_use.get(pair, 0) + 1
+    if min(capacity) < 0:
+        return None
+
+    columns = list(range(info_columns))
     rng.shuffle(columns)
-    columns.sort(key=lambda c: -degrees[c])
-    for placed, column in enumerate(columns):
-        degree = degrees[column]
-        remaining = sum(degrees[c] for c in columns[placed + 1:])
+    columns.sort(key=lambda c: -info_degrees[c])
+    for column in columns:
+        degree = info_degrees[column]
         best = []
         best_cost = None
         for rows in itertools.combinations(range(layer_count), degree):
@@ -184,7 +206,7 @@ def build_support(rng, layer_count, info_degrees):
                     cost += 2
                 cost += 0.5 * pair_use.get((a, b), 0)
             # keep room in every row for what follows
-            cost += 0.1 * sum(1.0 / capacity[r] for r in rows)
+            cost -= 0.3 * sum(capacity[r] for r in rows)
             if best_cost is None or cost < best_cost - 1e-9:
                 best_cost = cost
                 best = [rows]
@@ -198,8 +220,6 @@ def build_support(rng, layer_count, info_degrees):
         for pair in itertools.combinations(rows, 2):
             pair_use[pair] = pair_use.get(pair, 0) + 1
         support[column] = rows
-        if remaining != sum(capacity):
-            return None
     return support
 
 
@@ -308,6 +328,8 @@ def design_code(rate):
         if best_key is None or key < best_key:
             best_key = key
             best = layers
+        if key[1] == 0:
+            break
     code = Code(rate, best)
     assert parity_rank(code) == layer_count * CIRCULANT
     assert not has_four_cycle(code.layers)
@@ -386,7 +408,7 @@ def emit_rom(all_codes):
         "  output logic [4:0] degree,    // degree of this layer",
         "  output logic [4:0] column,    // block column read at this position",
         "  output logic [3:0] shift,     // circulant shift: check r joins bit (r + shift) mod 16",
-        "  output logic [6:0] edge       // CHK address: running index of this circulant over the code's layers in order",
+        "  output logic [6:0] chk_address // CHK address: running index of this circulant over the code's layers in order",
         ");",
         "",
         "  // LAYER COUNT AND DEGREE",
@@ -416,20 +438,20 @@ def emit_rom(all_codes):
         "  always_comb begin",
         "    column = 5'd0;",
         "    shift = 4'd0;",
-        "    edge = 7'd0;",
+        "    chk_address = 7'd0;",
         "    case ({rate, layer, position})",
     ]
     for rate, code in all_codes.items():
         for index, layer in enumerate(code.layers):
             for position, (column, shift) in enumerate(layer):
                 key = (rate << 8) | (index << 4) | position
-                lines.append("      10'h%03x: begin column = 5'd%d; shift = 4'd%d; edge = 7'd%d; end"
+                lines.append("      10'h%03x: begin column = 5'd%d; shift = 4'd%d; chk_address = 7'd%d; end"
                              % (key, column, shift, code.edge_base[index] + position))
     lines += [
         "      default: begin",
         "        column = 5'd0;",
         "        shift = 4'd0;",
-        "        edge = 7'd0;",
+        "        chk_address = 7'd0;",
         "      end",
         "    endcase",
         "  end",
