@@ -9,24 +9,72 @@
     "rtl/ndec_sync.sv",
     "rtl/ndec_reset_sync.sv",
     "rtl/ndec_crc24q.sv",
+    "rtl/ndec_sym_in.sv",
+    "rtl/ndec_deint.sv",
+    "rtl/ndec_vit_acs.sv",
+    "rtl/ndec_vit_trellis.sv",
+    "rtl/ndec_vit_traceback.sv",
+    "rtl/ndec_vit_page.sv",
+    "rtl/ndec_vit.sv",
+    "rtl/ndec_ldpc_code_rom.sv",
+    "rtl/ndec_ldpc_rotator.sv",
+    "rtl/ndec_ldpc_lane.sv",
+    "rtl/ndec_ldpc_scoreboard.sv",
+    "rtl/ndec_ldpc_ctrl.sv",
+    "rtl/ndec_ldpc_message.sv",
+    "rtl/ndec_ldpc.sv",
+    "rtl/ndec_gf_engine.sv",
+    "rtl/ndec_has.sv",
+    "rtl/ndec_out.sv",
+    "rtl/ndec_regs.sv",
+    "rtl/ndec_ctl_bridge.sv",
+    "rtl/ndec_ctl_if.sv",
     "rtl/ndec.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "ctl_clk", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "sym_clk", "period_ns": 15.2737, "target_ns": 15.2737}
+    {
+      "port": "core_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "sym_clk",
+      "period_ns": 15.2737,
+      "target_ns": 15.2737
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ctl_rst_n", "active": "low", "sync": false},
-    {"port": "sym_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "sym_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ndec_tb",
-    "files": ["tb/ndec_tb.sv"],
+    "files": [
+      "tb/ndec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -52,7 +100,18 @@
     "sky130_sram_2kbyte_1rw1r_32x512_8"
   ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ndec_func.sdc"]},
-  "goal": {"figure": "bench_ldpc_r12_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ndec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ldpc_r12_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -42,7 +42,7 @@ What each reset clears:
      - Clears
      - Does not clear
    * - ``sym_rst_n``
-     - Both halves of the symbol FIFO, and the page that the deinterleaver was receiving (it is dropped without an error count).
+     - Both halves of the symbol FIFO, and the page that the deinterleaver was receiving (it is dropped without an error count). A page whose last beat the deinterleaver had already taken is kept and decoded.
      - Pages already complete in the deinterleaver, the decoders, the HAS store, the output, the registers.
    * - ``core_rst_n``
      - Both halves of the symbol FIFO, the deinterleaver, every decoder, the HAS store and its page-information FIFO, the GF engine, the output FIFO and ``msg_tvalid``, and the core-side status and counters.
@@ -264,7 +264,7 @@ Addresses from 0x100 to 0x1FF are core-side: they read or act on state in the ``
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` viterbi_busy, ``[1]`` ldpc_busy, ``[2]`` gf_busy, ``[3]`` slot0_full, ``[4]`` slot1_full, ``[11:8]`` page-information FIFO entries (0 to 8).
+     - ``[0]`` viterbi_busy, ``[1]`` ldpc_busy, ``[2]`` gf_busy, ``[3]`` slot0_full, ``[4]`` slot1_full (the slot holds a complete page that its decoder has not finished reading), ``[11:8]`` page-information FIFO entries (0 to 8).
    * - 0x104
      - ``PAGE_ERRORS``
      - RO

@@ -83,7 +83,7 @@ DEINT holds slot 0 at addresses 0 to 511 and slot 1 at 512 to 1023. Received sym
 
 A Galileo block of N columns and 8 rows is written column by column by the transmitter and sent row by row, so the decoder's symbol ``8c + r`` (column c, row r) is received symbol ``N*r + c`` of the block. The deinterleaver reads one symbol a cycle in decoder order and gives the Viterbi decoder a pair (decoder symbols 2t and 2t+1) every two cycles. For I/NAV the even part is received symbols 0 to 239 and the odd part 240 to 479, each a block of 30 columns. LEO symbols are not interleaved: the deinterleaver reads two symbols a cycle in received order, and received symbol n is codeword bit n.
 
-Pages are handed to the decoders in the order in which they were completed. DEINT has one read port, so one page is read at a time. The slot is free again once its last symbol has been read.
+Pages are handed to the decoders in the order in which they were completed. DEINT has one read port, so one page is read at a time, and the next page starts a few cycles after the previous page's last transfer, even when it goes to the other decoder. The slot is free again once its last symbol has been read. The packet checks decide at the end of a packet, so every dropped packet counts once.
 
 Viterbi decoder
 ---------------
