@@ -134,7 +134,7 @@ Layer processing for each check r of the layer, over its d columns in read order
 
 Hardware: 16 lanes, one a check of the current layer. The controller reads a layer's columns on consecutive cycles. The read rotator aligns each column to the lanes (lane r takes element ``(r + s) mod 16``), each lane forms Q, keeps it in a 16-entry FIFO and updates min1, min2, idx1 and the sign parity. After the last column the lanes form R_new and APP_new in the same column order, the write rotator undoes the shift, and APP and CHK are written back. Lanes keep two sets of min state so that one layer's output phase runs while the next layer is read.
 
-Pipeline, in cycles after the layer's first read (column at read position p is read at p): read issue 0, capture 1, rotate 2, Q and min update 3; the last min is ready at d + 2, R_new and APP_new at d + 3, rotate back at d + 4, write issue at d + 5, and the register that carries data to the far side of the macro row drives port 0 at d + 6. So the column at position p is written at ``d + 6 + p``, one cycle inside the limit of d + 7 between an LLR's read and its write-back.
+Pipeline, in cycles after the layer's first read (column at read position p is read at p): read issue 0, capture 1, rotate 2, Q and min update 3; the last min is ready at d + 2, R_new and APP_new at d + 3, rotate back at d + 4, write issue at d + 5, and the register that carries data to the far side of the macro row drives port 0 at d + 6. So the column at position p is written at ``d + 6 + p``, one cycle inside the limit of d + 7 between an LLR's read and its write-back. CHK is read together with APP, and its new messages are written one cycle earlier than APP. Each Q FIFO entry also keeps the hard decision of the APP value read, for the stop condition.
 
 A layer never stalls once its first read is issued. The first read of a layer waits until all of these hold:
 
