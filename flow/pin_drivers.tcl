@@ -1,0 +1,144 @@
+# SRAM PIN DRIVERS
+# Each addr0, addr1 and wmask0 pin has a 0.04 ns slew limit that only a
+# clkinv_8 with a sharp input and a few um of wire meets. Each bit of an
+# ndec_pin_driver gets three fixed cells, each in the free row spot nearest
+# the pin of the next: the clkinv_8 (u_last) in front of the macro pin, the
+# first inverter (u_first) beside it, and a buffer ahead of u_first that
+# hides the slew of the long net from the source register. Only u_last and
+# the nets behind the buffer are dont_touch: the resizer stops with an error
+# on a net whose loads it may not buffer.
+set block [ord::get_db_block]
+set halo [dbu $::env(MACRO_HALO)]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+
+# Row segments by their bottom edge.
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set site [lindex [lindex [dict get $segments [lindex [dict keys $segments] 0]] 0] 3]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height dy]
+
+# Placed cells near the macros, which the drivers must not overlap.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macro_boxes {
+    if {[$box xMax] > [$macro xMin] - [dbu 60] && [$box xMin] < [$macro xMax] + [dbu 60] &&
+        [$box yMax] > [$macro yMin] - [dbu 60] && [$box yMin] < [$macro yMax] + [dbu 60]} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      break
+    }
+  }
+}
+
+# Orientation of a free spot for a cell at (x, y), or "" if none.
+proc free_spot {x y width height} {
+  global segments taken macro_boxes halo
+  if {![dict exists $segments $y]} { return "" }
+  foreach macro $macro_boxes {
+    if {$x < [$macro xMax] + $halo && $x + $width > [$macro xMin] - $halo &&
+        $y < [$macro yMax] + $halo && $y + $height > [$macro yMin] - $halo} { return "" }
+  }
+  foreach rect $taken {
+    lassign $rect a1 b1 a2 b2
+    if {$x < $a2 && $x + $width > $a1 && $y < $b2 && $y + $height > $b1} { return "" }
+  }
+  foreach segment [dict get $segments $y] {
+    lassign $segment x1 x2 orient
+    if {$x >= $x1 && $x + $width <= $x2 && ($x - $x1) % [lindex $segment 3] == 0} { return $orient }
+  }
+  return ""
+}
+
+# Place inst FIRM in the free spot whose centre is nearest to (px, py).
+proc place_near {inst px py} {
+  global segments taken site row_height
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set candidates {}
+  set first_row [expr {[lindex [lsort -integer [dict keys $segments]] 0]}]
+  set row_index [expr {int(floor(double($py - $first_row) / $row_height))}]
+  for {set row [expr {$row_index - 8}]} {$row <= $row_index + 8} {incr row} {
+    set y [expr {$first_row + $row * $row_height}]
+    set column [expr {int(round(double($px - $width / 2) / $site))}]
+    for {set step -30} {$step <= 30} {incr step} {
+      set x [expr {($column + $step) * $site}]
+      set distance [expr {abs($x + $width / 2 - $px) + abs($y + $height / 2 - $py)}]
+      lappend candidates [list $distance $x $y]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance x y
+    set orient [free_spot $x $y $width $height]
+    if {$orient eq ""} continue
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    return $distance
+  }
+  error "no free row spot near ([microns $px], [microns $py]) for [$inst getName]"
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+set placed 0
+set farthest 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(addr0|addr1|wmask0)\[} $pin]} continue
+    set net [$iterm getNet]
+    set last [driver_of $net]
+    if {$last eq "" || [[[$last getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_8" ||
+        ![string match *u_last [[$last getInst] getName]]} {
+      error "[$macro getName]/$pin is not driven by a pin driver's clkinv_8"
+    }
+    set last [$last getInst]
+    set inverted [[$last findITerm A] getNet]
+    set first [[driver_of $inverted] getInst]
+
+    set distance [place_near $last {*}[centre $iterm]]
+    set farthest [expr {max($farthest, $distance)}]
+    place_near $first {*}[centre [$last findITerm A]]
+
+    # The buffer takes the first inverter's input, unless a constant drives it.
+    set source [[$first findITerm A] getNet]
+    set source_driver [driver_of $source]
+    if {$source_driver ne "" && [[[$source_driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+      set buffer [odb::dbInst_create $block $buffer_master "[$first getName]_sharpen"]
+      set sharp [odb::dbNet_create $block "[$first getName]_sharp"]
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $sharp
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $sharp
+      place_near $buffer {*}[centre [$first findITerm A]]
+      $sharp setDoNotTouch 1
+    }
+
+    $last setDoNotTouch 1
+    $net setDoNotTouch 1
+    $inverted setDoNotTouch 1
+    incr placed
+  }
+}
+puts [format "pin drivers: %d fixed at their SRAM pins, the farthest %.2f um away" $placed [microns $farthest]]
