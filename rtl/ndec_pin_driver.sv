@@ -9,7 +9,7 @@ module ndec_pin_driver #(
   logic [WIDTH-1:0] inverted;
 
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
-    (* keep *) sky130_fd_sc_hd__inv_2 u_first (
+    (* keep *) sky130_fd_sc_hd__clkinv_4 u_first (
       .A (in[bit_index]),
       .Y (inverted[bit_index])
     );
