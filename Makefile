@@ -14,7 +14,7 @@ SETUP = flow/setup.tcl
 COMMON_SETTINGS = "$(TECH_LEF) $(CELL_LEF) $(FLOW_HOME) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)"
 
 .PHONY: all kit synth floorplan scan global_place place ci-flow check-cells check-floorplan \
-  check-targets check-placed check-faults early timing-report clean
+  check-targets check-placed check-faults early clean
 
 all: place
 
@@ -85,7 +85,7 @@ check-floorplan:
 	env DB=$(BUILD)/floorplan/ndec.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 check-targets:
-	env DB=$(BUILD)/place/ndec.odb $(OPENROAD) scripts/check_targets.tcl
+	env DB=$(BUILD)/place/ndec.odb LEGALIZED=1 $(OPENROAD) scripts/check_targets.tcl
 
 check-placed:
 	env DB=$(BUILD)/global_place/ndec.odb SDC=$(SDC) REPORT=$(CHECKS)/placed_func.txt \
@@ -129,3 +129,13 @@ early:
 
 clean:
 	rm -rf $(BUILD) $(KIT_DIR)
+
+# OWN CHECKS AND BACK END
+include scripts/checks.mk
+-include flow/backend.mk
+
+# TEST COMMAND
+# The parts run side by side; see scripts/ci_test.sh.
+.PHONY: test
+test:
+	bash scripts/ci_test.sh
