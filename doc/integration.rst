@@ -39,6 +39,18 @@ Budgets count from the mean clock arrival at the block's port registers. Every p
    * - ``ctl_*`` outputs
      - ctl_clk
      - 12.5 ns of external delay are allowed after the edge
+   * - ``msg_tready`` input
+     - core_clk
+     - arrives at most 5.6 ns after the edge
+   * - ``sym_tready`` output
+     - sym_clk
+     - 6.9 ns of external delay are allowed after the edge
+   * - ``scan_*`` in functional mode
+     - core_clk, ctl_clk, sym_clk by chain
+     - 5.6 ns each way
+   * - every port in shift mode
+     - its chain's clock at 50 ns
+     - 10 ns each way
 
 Inputs are timed with a sky130_fd_sc_hd__buf_2 driver and outputs with a 20 fF load. Minimum input and output delays are 0.
 

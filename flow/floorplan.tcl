@@ -5,7 +5,7 @@ link_design ndec
 set block [ord::get_db_block]
 
 # MACROS
-# The ten macros are found by query and must be exactly the plan's.
+# The ten macros are found by query, and the netlist may hold no other.
 set north_row {u_vit/u_surv/u_macro u_ldpc/u_app0/u_macro u_ldpc/u_app1/u_macro u_ldpc/u_chk0/u_macro}
 set south_row {u_ldpc/u_chk1/u_macro u_ldpc/u_app2/u_macro u_ldpc/u_app3/u_macro u_ldpc/u_chk2/u_macro}
 set deint u_deint/u_sram/u_macro
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 set planned [lsort [concat $north_row $south_row [list $deint $has]]]
 if {[lsort $macros] ne $planned} {
-  error "macros in the netlist differ from the plan: [lsort $macros]"
+  error "the netlist's macros are not the ten of the floorplan: [lsort $macros]"
 }
 
 # OUTLINE

@@ -28,7 +28,7 @@ set blackboxes {}
 foreach lib $srams {
   lappend blackboxes --blackboxed-module [regsub {_ss\.lib$} [file tail $lib] ""]
 }
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$blackboxes \
+read_slang -j $::env(THREADS) -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$blackboxes \
   {*}[dict get $design files]
 setattr -unset init
 hierarchy -check -top $top

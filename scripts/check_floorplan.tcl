@@ -1,5 +1,4 @@
-# Starting utilization and outline of the floorplan: synthesized cells and
-# macros fill 46% of a 1.6:1 core.
+# TARGETS
 set target_utilization 46.0
 set target_aspect 1.6
 

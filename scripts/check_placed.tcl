@@ -1,6 +1,3 @@
-# The CI flow's gate on a placed database, for one mode's SDC: no
-# unconstrained endpoint, no constraint that matches nothing, no illegal
-# macro and no unconnected supply.
 source flow/setup.tcl
 set failures {}
 proc fail {message} {

@@ -1,6 +1,3 @@
-# Floorplan and scan targets, held on a placed database and on the flow's
-# settings: utilization, keep-outs, pin sides, macro rows and orientation,
-# scan chains, routing layers and met5 for power only.
 set failures {}
 proc fail {message} {
   global failures
@@ -54,13 +51,13 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros [$inst getName] }
 }
 if {[lsort $macros] ne [lsort [dict keys $orientations]]} {
-  fail "macros [lsort $macros] are not the plan's ten"
+  fail "macros [lsort $macros] are not the floorplan's ten"
 }
 dict for {name orient} $orientations {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   set box [$inst getBBox]
-  if {[$inst getOrient] ne $orient} { fail "$name is [$inst getOrient], the plan gives $orient" }
+  if {[$inst getOrient] ne $orient} { fail "$name is [$inst getOrient], target $orient" }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed" }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] ||
       [$box yMax] > [$core yMax]} { fail "$name is outside the core" }
@@ -98,9 +95,12 @@ foreach name [dict keys $orientations] {
   if {!$covered} { fail "$name has no 5 um halo" }
 }
 if {$soft < 7} { fail "$soft soft blockages, the seven gaps between row macros need one each" }
+# Global placement may leave cells in a halo, which legalization clears, so
+# cells are held out of the halos only on a legalized database.
+set legalized [expr {[info exists ::env(LEGALIZED)] && $::env(LEGALIZED)}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} continue
+  if {!$legalized || [$master isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
   foreach halo $hard {
     if {[$box xMin] < [$halo xMax] && [$box xMax] > [$halo xMin] && [$box yMin] < [$halo yMax] && [$box yMax] > [$halo yMin]} {
@@ -168,8 +168,12 @@ foreach net [$block getNets] {
   if {$type ni {POWER GROUND}} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} { fail "signal net [$net getName] on met5"; break }
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+          if {[[$decoder getLayer] getName] eq "met5"} { fail "signal net [$net getName] on met5"; break }
+        }
       }
     }
     continue

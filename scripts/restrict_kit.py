@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Derive the restricted set-up for the approved cell list from the installed kit."""
 
 import argparse
 import os

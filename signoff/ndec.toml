@@ -15,6 +15,30 @@ sdc = ["constraints/ndec_func.sdc"]
 name = "shift"
 sdc = ["constraints/ndec_shift.sdc"]
 
+# PORT BUDGETS NOT IN THE LOCKED LIMITS
+# The handshake returns take the budget of their interface's other direction.
+[[timing.port]]
+name = "msg_tready"
+modes = ["func"]
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "sym_tready"
+modes = ["func"]
+output_ns = [0.0, 6.9]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 

@@ -508,6 +508,10 @@ module ndec_tb;
         shown++;
       end
     end
+    foreach (expect_msg[i])
+      if (expect_source[i] == source)
+        $display("    queued for source %0d: header %h%s, last beat at %0.1f ns", source, word_mem[msg_base[expect_msg[i]]][31:0],
+                 expect_may[i] ? " (may be lost)" : "", expect_time[i]);
   endtask
 
   task automatic message_done(input real end_t);

@@ -5,7 +5,10 @@ set block [ord::get_db_block]
 switch $::env(FAULT) {
   macro_orientation {
     # The first north-row macro turned to face north.
-    [$block findInst u_vit/u_surv/u_macro] setOrient R0
+    set macro [$block findInst u_vit/u_surv/u_macro]
+    $macro setPlacementStatus PLACED
+    $macro setOrient R0
+    $macro setPlacementStatus FIRM
   }
   pin_side {
     # A message output moved to the west edge.
@@ -27,16 +30,19 @@ switch $::env(FAULT) {
     set sym_out [[$sym findITerm Q] getNet]
     [$core findITerm SCD] connect $sym_in
     [$sym findITerm SCD] connect $core_in
-    foreach net [list $core_out $sym_out] other [list $sym_out $core_out] {
+    set buffers {}
+    foreach net [list $core_out $sym_out] {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [regexp {__buf_} [[$inst getMaster] getName]] &&
             [llength [[[$inst findITerm X] getNet] getBTerms]]} {
-          $iterm connect $other
+          lappend buffers $iterm
           break
         }
       }
     }
+    [lindex $buffers 0] connect $sym_out
+    [lindex $buffers 1] connect $core_out
   }
   met5_signal {
     # A signal wire on met5.
