@@ -1,0 +1,48 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at ss_100C_1v60 with ideal clocks before the clock tree, 5% OCV, 0.4 ns setup uncertainty, scan flops and clock gates in. SRAM figures rest on the typical-only Liberty with a 10% derate and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - synth-1
+     - RTL of d6e5937 and the units after it
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.489
+     - synth-1.rst
+   * - place-1
+     - 993a497
+     - detailed placement
+     - 0 (core_clk +0.120)
+     - 0
+     - +0.166 at ff, ideal clocks
+     - not routed
+     - not routed
+     - 0.586
+     - place-1.rst
+   * - ci-1
+     - 573191c
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     - 0.490
+     - ci-1.rst
