@@ -42,7 +42,8 @@ proc buffer_tree {net} {
     set index 0
     foreach group [split_points $points $fanout_limit] {
       set name "[$net getName]_fanout_${level}_$index"
-      set buffer [odb::dbInst_create $block $master $name]
+      # Verilog allows no instance and net of one name, so the buffer takes a suffix.
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
       set branch [odb::dbNet_create $block $name]
       # The buffer goes where the load nearest the group's centre is, never over a macro.
       set xs [lmap point $group {lindex $point 0}]
