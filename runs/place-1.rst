@@ -1,7 +1,7 @@
 place-1: first placement of the committed design
 ================================================
 
-``make place`` on the committed RTL, with the pin drivers' first stage at clkinv_4. Core 2951.82 x 1844.16 um, 46.00% at the floorplan (check_floorplan 46.02%, aspect 1.601).
+``make place`` on the committed RTL, with the pin drivers' first stage at clkinv_4. The run was made at 993a497 and repeated at 4f234ed (fanout buffers renamed), with the same figures to the last digit. Core 2951.82 x 1844.16 um, 46.00% at the floorplan (check_floorplan 46.02%, aspect 1.601).
 
 The first attempt stopped in repair_design, which sat 20 minutes in its first iteration building a Steiner tree for ``scan_en`` with 10,166 loads. flow/fanout.tcl now builds a buf_8 tree (32 loads a buffer, split by placement) on every net of 128 loads or more before repair. The clock gates and the first inverter of each pin driver are no longer dont_touch, because a dont_touch load stopped the resizer (RSZ-3006); check_targets verifies that they survive. The dout1 capture registers are moved to their pins before repair.
 

@@ -27,7 +27,7 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0.489
      - synth-1.rst
    * - place-1
-     - 993a497
+     - 993a497, 4f234ed
      - detailed placement
      - 0 (core_clk +0.120)
      - 0
@@ -46,3 +46,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      - 0.490
      - ci-1.rst
+   * - ci-2
+     - 993a497
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     - 0.490
+     - ci-2.rst

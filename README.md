@@ -12,17 +12,17 @@ Figures from place-1 are at ss_100C_1v60 with ideal clocks, 5% OCV and 0.4 ns un
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| core_clk setup at ss | 12.5 ns, slack >= 0 | +0.120 ns at placement (target at this stage: no worse than -0.625 ns) | 993a497, place-1 |
-| ctl_clk / sym_clk setup at ss | 25 ns / 15.2737 ns | +1.467 ns / +3.394 ns at placement | 993a497, place-1 |
-| SRAM read path at ss (estimate) | slack >= 0 | +4.970 ns at placement | 993a497, place-1 |
-| Hold at ss and ff, 50 ps uncertainty | slack >= 0 | +0.166 ns at ff with ideal clocks; not measured with a clock tree | 993a497, place-1 |
+| core_clk setup at ss | 12.5 ns, slack >= 0 | +0.120 ns at placement (target at this stage: no worse than -0.625 ns) | 4f234ed, place-1 |
+| ctl_clk / sym_clk setup at ss | 25 ns / 15.2737 ns | +1.467 ns / +3.394 ns at placement | 4f234ed, place-1 |
+| SRAM read path at ss (estimate) | slack >= 0 | +4.970 ns at placement | 4f234ed, place-1 |
+| Hold at ss and ff, 50 ps uncertainty | slack >= 0 | +0.166 ns at ff with ideal clocks; not measured with a clock tree | 4f234ed, place-1 |
 | Clock latency and skew | <= 3.5 ns, <= 0.6 ns | not met: no clock tree in the flow yet (a stock tree on a scratch copy gave 7.2 to 10.7 ns and 3.5 ns of skew at ss) | open |
 | Hold buffers | < 8% of cell area | not measured (no clock tree) | open |
-| Outline and starting utilization | 1.6:1, 46% | 1.601, 46.02% | 993a497, place-1 |
-| Pin sides, macro orientation, chains, layers | as the plan gives | check_targets PASS | 993a497, place-1 |
-| Excluded cells in every netlist | 0 | 0 in the synthesized netlist and the placed database | 993a497, place-1 |
-| SRAM address and mask pin slew | <= 0.04 ns | 0.0419 to 0.0453 ns, all 203 pins over | 993a497, place-1 |
-| Placed standard cells | about 36,000 (locked size limit 72,000, synthesized at most 1.5 times that) | 69,307 placed, 66,996 synthesized | 993a497, place-1 |
+| Outline and starting utilization | 1.6:1, 46% | 1.601, 46.02% | 4f234ed, place-1 |
+| Pin sides, macro orientation, chains, layers | as the plan gives | check_targets PASS | 4f234ed, place-1 |
+| Excluded cells in every netlist | 0 | 0 in the synthesized netlist and the placed database | 4f234ed, place-1 |
+| SRAM address and mask pin slew | <= 0.04 ns | 0.0419 to 0.0453 ns, all 203 pins over | 4f234ed, place-1 |
+| Placed standard cells | about 36,000 (locked size limit 72,000, synthesized at most 1.5 times that) | 69,307 placed, 66,996 synthesized | 4f234ed, place-1 |
 | Rate-1/2 LDPC codeword, ten iterations | <= 2,000 cycles | 1,191 in the LDPC unit bench, 1,182 in the model; the top-level workload run that prints the figure is not written yet | 846dfea, LDPC unit bench (model: d6e5937); bench run open |
 | Testbench | every run passes | 10 of 12 runs pass; has and workload are not written (tb/pending) | 573191c, ci-1 |
 | Coverage, mutants, gate simulation, equivalence, crossings | signoff bars | not run | open |
