@@ -71,7 +71,9 @@
     "files": [
       "tb/ndec_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -37,4 +37,6 @@ Misses:
 - Every one of the 203 SRAM address and mask pins is over its 0.04 ns slew limit, at 0.0419 to 0.0453 ns (median 0.0427) as the SRAM's Liberty measures it. The SRAM measures slew from 10% to 90% and the cells from 20% to 80%, so the pin sees 1.33 times the driving cell's own figure. Before the first stage became clkinv_4 the pins were at 0.046 to 0.065 ns. A clkinv_8 first stage, tried in place, gave a mean of 0.0408 and 185 pins over.
 - The macros are not flush with the core edge. Flush rows with the 6.9 um grid rule leave rows of under 14 um that get no taps, and the bottom-edge address and mask pins then have no row for their clkinv_8 (the floorplan stops with "no free row spot near (74.91, 17.47) for u_deint/u_sram/u_wr_addr_driver/g_bit[0].u_last"). The flow keeps a 50 um outer channel, which also holds the write-side registers.
 
+On the placed database at 4f234ed, scripts/scan_shift shifted a pattern through each of the ten chains (eight on core_clk of 1,124 to 1,125 flops, 481 on ctl_clk, 723 on sym_clk, 10,198 flops in all), and each emerged after exactly its chain length. Its first attempt could not run: write_verilog gave a fanout buffer and its net the same name, which Icarus refuses, so the buffers now take a suffix. check_targets passed on the legalized database, halos included.
+
 The clock tree, routing and GDS were not run. The layout picture (runs/layout.png) is of this run, drawn by scripts/layout_image.py.

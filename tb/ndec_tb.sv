@@ -1781,6 +1781,8 @@ module ndec_tb;
     expect_quiet_status();
   endtask
 
+  `include "ndec_tb_runs.svh"
+
   // TEST SELECTION
   initial begin : main
     setup();
@@ -1839,6 +1841,8 @@ module ndec_tb;
       "malformed":    malformed_test();
       "backpressure": backpressure_test();
       "resets":       resets_test();
+      "has":          has_test();
+      "workload":     workload_test();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -20,6 +20,8 @@ Figures from place-1 are at ss_100C_1v60 with ideal clocks, 5% OCV and 0.4 ns un
 | Hold buffers | < 8% of cell area | not measured (no clock tree) | open |
 | Outline and starting utilization | 1.6:1, 46% | 1.601, 46.02% | 4f234ed, place-1 |
 | Pin sides, macro orientation, chains, layers | as the plan gives | check_targets PASS | 4f234ed, place-1 |
+| Scan shift through every chain | 10 chains, no domain crossed | 8 core_clk chains of 1,124 to 1,125 flops, 481 on ctl_clk, 723 on sym_clk; each pattern emerges after exactly its chain length (scripts/scan_shift) | 4f234ed, place-1 |
+| No control output unknown after reset (four-state) | none | PASS on the RTL and the synthesized netlist (scripts/xprop_check) | 4f234ed, ci-2 |
 | Excluded cells in every netlist | 0 | 0 in the synthesized netlist and the placed database | 4f234ed, place-1 |
 | SRAM address and mask pin slew | <= 0.04 ns | 0.0419 to 0.0453 ns, all 203 pins over | 4f234ed, place-1 |
 | Placed standard cells | about 36,000 (locked size limit 72,000, synthesized at most 1.5 times that) | 69,307 placed, 66,996 synthesized | 4f234ed, place-1 |
@@ -40,7 +42,7 @@ The sign-off command has not been run whole. CI runs `signoff run --only lock,de
 | `python3 model/selftest.py` | Self-test of the reference model. |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model. |
 
-`build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
+`make test` took 10 min 26 s from a clean clone on this machine's 15 cores (runs/ci-2.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
 
 Tools that the project needs, as installed on the `chip` machine: the `signoff` command (the project's sign-off; nothing here wraps or replaces its checks), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Magic, Netgen and Python 3 with NumPy. The PDK is sky130A in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
 
