@@ -149,7 +149,7 @@ Stop condition: an iteration ends decoding if, for every layer, the parity of th
 
 A codeword is handled in three phases. Load: 192 DEINT reads of two symbols, eight for each block column, and one APP write a column. Decode: iterations as above, at most 10. Output: the information columns are read from APP, their hard decisions packed into the output buffer, the CRC is formed over the information bits, the header is written, and the message is offered to the arbiter. The decoder loads the next codeword while the previous message waits for the arbiter.
 
-Cycle budget, rate 1/2 with all ten iterations: 80 nonzero circulants give 80 reads an iteration, the waits of the chosen schedule are listed under "LEO codes", the load takes 192 cycles and the output about 30. The throughput figure counts from the first DEINT read of the codeword to the acceptance of its message's last word, and must be at most 2,000 cycles. The testbench measures the same interval from the acceptance of the packet's last beat, which starts later than the first DEINT read, so its figure is an upper bound of the defined one.
+Cycle budget, rate 1/2 with all ten iterations: 80 nonzero circulants give 80 reads an iteration, the waits of the chosen schedule are listed under "LEO codes", the load takes 192 cycles and the output about 30. The throughput figure counts from the first DEINT read of the codeword to the acceptance of its message's last word, and must be at most 2,000 cycles. The testbench measures from the acceptance of the packet's last beat, which comes before the first DEINT read. In its workload each LEO codeword is therefore sent only when the previous codeword's message has left, so that the count does not include time queued behind the previous decode and stays an upper bound of the defined figure. Galileo pages keep flowing meanwhile and may hold the DEINT read port, which the count also includes.
 
 LEO codes
 ---------

@@ -1067,7 +1067,6 @@ module ndec_tb;
       forget_expected();
     end
     wait_core(quiet);
-    purge_may();
   endtask
 
   task automatic expect_quiet_status();
@@ -1182,7 +1181,18 @@ module ndec_tb;
     return make_message({6'd0, 2'd2, 1'b1, 1'b0, 2'd2, 4'd0, tag, 3'd0, 5'd14}, payload, 14);
   endfunction
 
-  task automatic purge_may();
+  // A page that a reset may have lost can still be waiting behind two others, so its entry
+  // is dropped only 3,000 core cycles after the last reset.
+  task automatic settle();
+    real latest;
+    bit any;
+    any = 0;
+    foreach (expect_may[i]) any |= expect_may[i];
+    if (!any) return;
+    latest = core_assert_t;
+    if (sym_assert_t > latest) latest = sym_assert_t;
+    if ($realtime < latest + 3000.0 * core_period) #(latest + 3000.0 * core_period - $realtime);
+    wait_core(2);
     for (int i = expect_msg.size() - 1; i >= 0; i--)
       if (expect_may[i]) expected_remove(i);
   endtask
@@ -1575,6 +1585,7 @@ module ndec_tb;
     after_ctl_reset();
     check_page_errors();
     drain("ctl reset", 1.0e6);
+    settle();
     expect_quiet_status();
   endtask
 
@@ -1598,6 +1609,7 @@ module ndec_tb;
     release_resets(0, 0, 1);
     sym_grace_ns = 1.0e12;
     drain("sym reset", 1.0e6);
+    settle();
     check_page_errors();
     read_expect(LEO_RATE0, RATE_TABLE, '1);
     expect_quiet_status();
@@ -1632,6 +1644,7 @@ module ndec_tb;
     read_expect(STATUS, 32'h0, 32'h0F04);
     read_expect(GF_STATUS, 32'h0, '1);
     drain("core reset", 1.0e6);
+    settle();
     check_page_errors();
     expect_quiet_status();
   endtask
@@ -1668,6 +1681,7 @@ module ndec_tb;
     read_expect(HAS_USED, 32'h0, '1);
     read_expect(PAGE_ERRORS, 32'h0, '1);
     drain("all resets", 1.0e6);
+    settle();
     check_page_errors();
     expect_quiet_status();
   endtask
@@ -1714,9 +1728,11 @@ module ndec_tb;
     else after_ctl_reset();
     ready_mode = 0;
     gap_percent = 0;
-    drain("random reset, old traffic", 1.0e6, 1000);
+    drain("random reset, old traffic", 1.0e6, 100);
+    settle();
     for (int i = 0; i < 2; i++) send_packet(pick_packet(6'h3F, 0, 1), 0.0);
     drain("random reset, new traffic", 1.0e6, 100);
+    settle();
     check_page_errors();
     expect_quiet_status();
   endtask
@@ -1726,9 +1742,11 @@ module ndec_tb;
   task automatic sweep_case(input bit core, input int step);
     int victim;
     int next;
+    int kinds;
     real target;
     int done;
-    victim = pick_packet(6'h21, 0, 1);
+    kinds = chance(50) ? 6'h01 : 6'h20;
+    victim = pick_packet(kinds, 0, 1);
     done = tx_done;
     send_packet(victim, 0.0);
     while (tx_done == done) begin
@@ -1738,8 +1756,8 @@ module ndec_tb;
     target = last_beat_t + 1.5 + real'(step) * SYM_PERIOD / 8.0;
     if (target > $realtime) #(target - $realtime);
     pulse_resets(core, 0, !core, MIN_RESET);
-    next = pick_packet(6'h21, 0, 1);
-    while (next == victim) next = pick_packet(6'h21, 0, 1);
+    next = pick_packet(kinds, 0, 1);
+    while (next == victim) next = pick_packet(kinds, 0, 1);
     send_packet(next, 0.0);
     drain("reset sweep", 1.0e6, 40);
   endtask
@@ -1777,6 +1795,7 @@ module ndec_tb;
     gap_percent = 0;
     for (int step = 0; step < 16; step++) sweep_case(0, step);
     for (int step = 0; step < 16; step++) sweep_case(1, step);
+    settle();
     check_page_errors();
     expect_quiet_status();
   endtask

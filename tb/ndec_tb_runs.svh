@@ -1,0 +1,263 @@
+  // HAS TEST
+  task automatic load_gf_messages(input string name, output int first, output int count);
+    int w;
+    first = msg_top;
+    w = word_top;
+    $readmemh({"tests/cases/", name, ".msg"}, word_mem, w);
+    while (w < WORD_SPACE - 1 && word_mem[w] != WORD_END) begin
+      int m;
+      m = add_message(w);
+      w += msg_words[m];
+    end
+    word_top = w;
+    count = msg_top - first;
+    $display("NOTE case %s: %0d messages", name, count);
+  endtask
+
+  // Frees one used slot while the run is busy and polls HAS_USED. The free is held until the
+  // run's message is complete, so the slot must read used while GF_STATUS still shows the run,
+  // and a read that shows it freed must find gf_done already set.
+  task automatic held_free(input int slot, input logic [31:0] used, input int gf_before);
+    logic [31:0] data;
+    logic [31:0] events;
+    logic [31:0] status;
+    bit          left;
+    int          polls;
+    int          early;
+    write_reg(HAS_FREE, 32'h1 << slot);
+    polls = 0;
+    early = 0;
+    left = 0;
+    while (!left && polls < 400) begin
+      read_reg(HAS_USED, data);
+      left = received[GF] > gf_before;
+      read_reg(IRQ_STATUS, events);
+      read_reg(GF_STATUS, status);
+      polls++;
+      check((data | (32'h1 << slot)) === used, $sformatf("HAS_USED %h during the run, expected %h apart from slot %0d", data, used, slot));
+      if (status[0]) check(data[slot] === 1'b1, $sformatf("HAS_USED %h shows slot %0d freed while GF_STATUS is still busy", data, slot));
+      if (data[slot] !== 1'b1) begin
+        check(events[GF_DONE] === 1'b1, $sformatf("HAS_USED %h shows slot %0d freed before gf_done (IRQ_STATUS %h)", data, slot, events));
+        if (!left) early++;
+      end
+    end
+    check(polls > 1, "the GF run ended before HAS_USED could be read during it");
+    check(left, "the GF message did not leave while HAS_USED was polled");
+    $display("NOTE held free of slot %0d: %0d polls, %0d of them after the free took effect and before the message left", slot, polls, early);
+    wait_ctl(2);
+    read_expect(HAS_USED, used & ~(32'h1 << slot), '1);
+  endtask
+
+  task automatic has_test();
+    int          first_gf;
+    int          gf_messages;
+    int          runs;
+    int          entries;
+    logic [31:0] used;
+    logic [31:0] data;
+    logic [31:0] coefs [8];
+    logic [31:0] gf_ctrl;
+    int          gf_before;
+
+    load_case("has", 1, case_pkt, case_packets, case_msg, case_messages);
+    load_gf_messages("has_gf", first_gf, gf_messages);
+    $readmemh("tests/cases/has.gf", gf_mem);
+    $readmemh("tests/cases/has.info", info_mem);
+    runs = 0;
+    while (runs < 100 && gf_mem[9 * runs] != ITEM_END) runs++;
+    entries = 0;
+    while (entries < 1024 && info_mem[entries] != ITEM_END) entries++;
+    if (runs != gf_messages) fail($sformatf("case has: %0d GF runs but %0d GF messages", runs, gf_messages));
+
+    // STORE THE PAGES
+    configure(32'h3);
+    write_reg(IRQ_ENABLE, (32'h1 << HAS_PAGE) | (32'h1 << GF_DONE) | (32'h1 << GF_REFUSED));
+    expect_irq(1'b0, 0, "before any HAS page");
+    send_case_packets(case_pkt, case_packets);
+    drain("has pages", 2.0e6);
+    checks++;
+    if (received[VITERBI] != case_messages)
+      fail($sformatf("has: %0d page messages received, %0d expected", received[VITERBI], case_messages));
+    read_expect(PAGE_ERRORS, 32'h0, '1);
+    read_expect(HAS_DROPS, 32'h0, '1);
+    used = 32'h0;
+    for (int i = 0; i < entries; i++) used |= 32'h1 << info_mem[i][28:24];
+    read_expect(HAS_USED, used, '1);
+    read_expect(STATUS, 32'(entries) << 8, 32'h0F1F);
+
+    // HAS_PAGE EVENT
+    read_expect(IRQ_STATUS, 32'h1 << HAS_PAGE, 32'h1F);
+    expect_irq(1'b1, 0, "after the HAS pages were stored");
+    write_reg(IRQ_STATUS, 32'h1 << HAS_PAGE);
+    expect_irq(1'b0, 3, "after clearing has_page");
+    read_expect(IRQ_STATUS, 32'h0, 32'h1F);
+
+    // PAGE-INFORMATION FIFO
+    for (int i = 0; i < entries; i++) begin
+      read_expect(HAS_INFO, info_mem[i], '1);
+      read_expect(STATUS, 32'(entries - 1 - i) << 8, 32'h0F00);
+    end
+    read_expect(HAS_INFO, 32'h0, '1);
+    read_expect(HAS_INFO, 32'h0, '1);
+    read_expect(STATUS, 32'h0, 32'h0F1F);
+    read_expect(HAS_USED, used, '1);
+
+    // GF RUNS
+    for (int r = 0; r < runs && r < gf_messages; r++) begin
+      int slot;
+      for (int n = 0; n < 8; n++) coefs[n] = gf_mem[9 * r + n];
+      gf_ctrl = gf_mem[9 * r + 8];
+      checks++;
+      if (word_mem[msg_base[first_gf + r]][15:8] != gf_ctrl[15:8])
+        fail($sformatf("case has: GF message %0d has tag %h, run has %h", r, word_mem[msg_base[first_gf + r]][15:8], gf_ctrl[15:8]));
+      for (int n = 0; n < 8; n++) write_reg(GF_COEF0 + 12'(4 * n), coefs[n]);
+      for (int n = 0; n < 8; n++) read_expect(GF_COEF0 + 12'(4 * n), coefs[n], '1);
+      expect_message(first_gf + r, 1'b0, -1.0);
+      gf_before = received[GF];
+      write_reg(GF_CTRL, gf_ctrl);
+
+      // REFUSED WRITES
+      read_expect(GF_STATUS, 32'h1, 32'h1);
+      write_expect(GF_COEF0, ~coefs[0], 4'hF, SLVERR);
+      write_expect(GF_CTRL, {16'h0, ~gf_ctrl[15:8], 8'h01}, 4'hF, SLVERR);
+      read_expect(GF_STATUS, 32'h1, 32'h1);
+      read_expect(STATUS, 32'h4, 32'h4);
+      read_expect(IRQ_STATUS, 32'h1 << GF_REFUSED, 32'h17);
+      expect_irq(1'b1, 4, "after a refused write");
+      write_reg(IRQ_STATUS, 32'h1 << GF_REFUSED);
+
+      // HELD FREE
+      slot = int'(info_mem[entries - 1 - r][28:24]);
+      held_free(slot, used, gf_before);
+      used &= ~(32'h1 << slot);
+      drain($sformatf("gf run %0d", r), 50000.0);
+
+      // GF_DONE EVENT
+      read_expect(GF_STATUS, 32'h0, '1);
+      read_expect(IRQ_STATUS, 32'h1 << GF_DONE, 32'h1F);
+      expect_irq(1'b1, 0, "after gf_done");
+      write_reg(IRQ_STATUS, 32'h1 << GF_DONE);
+      expect_irq(1'b0, 3, "after clearing gf_done");
+      for (int n = 0; n < 8; n++) read_expect(GF_COEF0 + 12'(4 * n), coefs[n], '1);
+    end
+    checks++;
+    if (received[GF] != gf_messages) fail($sformatf("has: %0d GF messages received, %0d expected", received[GF], gf_messages));
+
+    // FREE THE REST
+    write_reg(HAS_FREE, used);
+    read_expect(HAS_USED, 32'h0, '1);
+    read_expect(HAS_DROPS, 32'h0, '1);
+    read_expect(IRQ_STATUS, 32'h0, 32'h1F);
+    wait_core(600);
+    expect_quiet_status();
+  endtask
+
+  // WORKLOAD TEST
+  // Last-beat and last-word acceptance times of rate-1/2 LEO traffic, taken from the ports.
+  // Both handshakes are sampled at the falling edge, where inputs and outputs are stable,
+  // and dated by the rising edge that follows.
+  real         r12_beat_t [$];
+  int          r12_cycles [$];
+  int          r12_after_previous [$];
+  int          r12_channel [$];
+
+  function automatic int core_edge_at_or_after(input real t);
+    return int'($ceil((t - core_first_t) / core_period - 0.001));
+  endfunction
+
+  initial begin : r12_beats
+    bit          first;
+    bit          taken;
+    logic [7:0]  user;
+    first = 1;
+    forever begin
+      @(negedge sym_clk);
+      taken = sym_tvalid === 1'b1 && sym_tready === 1'b1 && sym_rst_n === 1'b1;
+      if (taken && first) user = sym_tuser;
+      @(posedge sym_clk);
+      if (taken) begin
+        if (sym_tlast && user[7:6] == 2'd3 && user[1:0] == 2'd0) r12_beat_t.push_back($realtime);
+        first = sym_tlast;
+      end
+    end
+  end
+
+  initial begin : r12_words
+    bit          first;
+    bit          taken;
+    logic [31:0] header;
+    real         previous_t;
+    real         beat_t;
+    first = 1;
+    previous_t = 0.0;
+    forever begin
+      @(negedge core_clk);
+      taken = msg_tvalid === 1'b1 && msg_tready === 1'b1;
+      if (taken && first) header = msg_tdata;
+      @(posedge core_clk);
+      if (taken) begin
+        if (msg_tlast && header[21:20] == 2'd1) begin
+          if (header[25:24] == 2'd3 && header[4:0] == 5'd6 && r12_beat_t.size() > 0) begin
+            int end_edge;
+            beat_t = r12_beat_t.pop_front();
+            end_edge = int'($floor(($realtime - core_first_t) / core_period + 0.5));
+            r12_cycles.push_back(end_edge - core_edge_at_or_after(beat_t));
+            r12_after_previous.push_back(end_edge - core_edge_at_or_after(beat_t > previous_t ? beat_t : previous_t));
+            r12_channel.push_back(int'(header[31:26]));
+          end
+          previous_t = $realtime;
+        end
+        first = msg_tlast;
+      end
+    end
+  end
+
+  task automatic workload_test();
+    int leo_r12;
+    int leo_sent;
+    load_case("workload", 1, case_pkt, case_packets, case_msg, case_messages);
+    configure(32'h2);
+    read_expect(CTRL, 32'h2, 32'h3);
+    ready_mode = 0;
+    gap_percent = 0;
+    leo_r12 = 0;
+    for (int p = case_pkt; p < case_pkt + case_packets; p++)
+      if (beat_mem[pkt_base[p]][39:38] == 2'd3 && beat_mem[pkt_base[p]][33:32] == 2'd0) leo_r12++;
+    // The figure starts at the codeword's first DEINT read, which waits for the
+    // previous codeword's decode. The bench times from the last beat, so each LEO
+    // codeword is offered only when the previous one has left, and the count stays
+    // an upper bound of the figure instead of including the queue.
+    leo_sent = 0;
+    for (int p = case_pkt; p < case_pkt + case_packets; p++) begin
+      if (beat_mem[pkt_base[p]][39:38] == 2'd3) begin
+        wait (received[LDPC] == leo_sent);
+        leo_sent++;
+      end
+      send_packet(p, 0.0);
+    end
+    drain("workload", 2.0e6);
+    checks++;
+    if (received[VITERBI] + received[LDPC] != case_messages)
+      fail($sformatf("workload: %0d messages received, %0d expected", received[VITERBI] + received[LDPC], case_messages));
+    read_expect(PAGE_ERRORS, 32'h0, '1);
+    read_expect(HAS_DROPS, 32'h0, '1);
+    read_expect(HAS_USED, 32'h3, '1);
+    read_expect(STATUS, 32'h200, 32'h0F00);
+    expect_quiet_status();
+
+    // RATE-1/2 FIGURE
+    foreach (r12_cycles[k])
+      $display("NOTE rate-1/2 codeword %0d channel %0d: %0d cycles from its last beat, %0d from the later of that and the previous LDPC message",
+               k, r12_channel[k], r12_cycles[k], r12_after_previous[k]);
+    checks++;
+    if (r12_count != leo_r12) fail($sformatf("workload: %0d rate-1/2 codewords measured, %0d sent", r12_count, leo_r12));
+    checks++;
+    if (r12_cycles.size() != leo_r12) fail($sformatf("workload: port monitor saw %0d rate-1/2 codewords, %0d sent", r12_cycles.size(), leo_r12));
+    checks++;
+    if (r12_cycles.size() > 0 && r12_cycles.max()[0] != r12_worst)
+      fail($sformatf("workload: port monitor worst %0d cycles differs from the matched worst %0d", r12_cycles.max()[0], r12_worst));
+    $display("FIGURE ldpc_r12_cycles %0d", r12_worst);
+    checks++;
+    if (r12_worst > R12_LIMIT)
+      fail($sformatf("rate-1/2 codeword took %0d core_clk cycles, over the limit of %0d", r12_worst, R12_LIMIT));
+  endtask
