@@ -25,8 +25,8 @@ Figures from place-1 are at ss_100C_1v60 with ideal clocks, 5% OCV and 0.4 ns un
 | Excluded cells in every netlist | 0 | 0 in the synthesized netlist and the placed database | 4f234ed, place-1 |
 | SRAM address and mask pin slew | <= 0.04 ns | 0.0419 to 0.0453 ns, all 203 pins over | 4f234ed, place-1 |
 | Placed standard cells | about 36,000 (locked size limit 72,000, synthesized at most 1.5 times that) | 69,307 placed, 66,996 synthesized | 4f234ed, place-1 |
-| Rate-1/2 LDPC codeword, ten iterations | <= 2,000 cycles | 1,191 in the LDPC unit bench, 1,182 in the model; the top-level workload run that prints the figure is not written yet | 846dfea, LDPC unit bench (model: d6e5937); bench run open |
-| Testbench | every run passes | 10 of 12 runs pass; has and workload are not written (tb/pending) | 573191c, ci-1 |
+| Rate-1/2 LDPC codeword, ten iterations | <= 2,000 cycles | 1,348 in the bench's workload run (an upper bound, counted from the packet's last beat); 1,191 in the LDPC unit bench; about 1,182 in the model | 68ec478, bench workload run |
+| Testbench | every run passes | 12 of 12 runs pass on the RTL | 68ec478, signoff --only design,bench |
 | Coverage, mutants, gate simulation, equivalence, crossings | signoff bars | not run | open |
 | Routing, DRC, LVS, antennas, IR drop (<= 3%) | signoff bars | not reached | open |
 
