@@ -172,9 +172,17 @@ module ndec_regs (
       ADDR_GF_STATUS:   read_value = {31'd0, gf_busy_view};
       default: begin
         if (read_rate) begin
-          read_value = leo_rate[32 * read_rate_index +: 32];
+          for (int index = 0; index < 4; index++) begin
+            if (read_rate_index == index) begin
+              read_value = leo_rate[32 * index +: 32];
+            end
+          end
         end else if (read_coef) begin
-          read_value = gf_coef[32 * read_coef_index +: 32];
+          for (int index = 0; index < 8; index++) begin
+            if (read_coef_index == index) begin
+              read_value = gf_coef[32 * index +: 32];
+            end
+          end
         end else begin
           read_mapped = 1'b0;
         end
@@ -247,11 +255,17 @@ module ndec_regs (
       if (write_address == ADDR_IRQ_ENABLE) begin
         irq_enable <= ctl_wdata[4:0];
       end
-      if (write_rate) begin
-        leo_rate[32 * write_rate_index +: 32] <= ctl_wdata;
+      // Words are selected by constant slices, because Yosys's frontend builds a
+      // wrong write mask for a part-select with a variable base.
+      for (int index = 0; index < 4; index++) begin
+        if (write_rate && write_rate_index == index) begin
+          leo_rate[32 * index +: 32] <= ctl_wdata;
+        end
       end
-      if (write_coef) begin
-        gf_coef[32 * write_coef_index +: 32] <= ctl_wdata;
+      for (int index = 0; index < 8; index++) begin
+        if (write_coef && write_coef_index == index) begin
+          gf_coef[32 * index +: 32] <= ctl_wdata;
+        end
       end
     end
   end
