@@ -8,7 +8,7 @@ The block is **not signed off**. The table below gives every target against the 
 
 ## Targets and results
 
-Figures from place-1 are at ss_100C_1v60 with ideal clocks, 5% OCV and 0.4 ns uncertainty, before any clock tree; they are placement estimates, not sign-off figures. SRAM read figures rest on the typical-only Liberty and are estimates.
+The place-1 netlist predates 766033f, which corrected the register file's word selects after the frontend was found to build wrong write masks for them (runs/mutants-1.rst); the placement has not been repeated since, and its timing figures stand for the same logic. Figures from place-1 are at ss_100C_1v60 with ideal clocks, 5% OCV and 0.4 ns uncertainty, before any clock tree; they are placement estimates, not sign-off figures. SRAM read figures rest on the typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
