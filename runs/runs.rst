@@ -56,3 +56,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      - 0.490
      - ci-2.rst
+   * - ci-3
+     - add6489
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     - 0.490
+     - ci-3.rst

@@ -27,10 +27,11 @@ The place-1 netlist predates 766033f, which corrected the register file's word s
 | Placed standard cells | about 36,000 (locked size limit 72,000, synthesized at most 1.5 times that) | 69,307 placed, 66,996 synthesized | 4f234ed, place-1 |
 | Rate-1/2 LDPC codeword, ten iterations | <= 2,000 cycles | 1,348 in the bench's workload run (an upper bound, counted from the packet's last beat); 1,191 in the LDPC unit bench; about 1,182 in the model | 68ec478, bench workload run |
 | Testbench | every run passes | 12 of 12 runs pass on the RTL | 68ec478, signoff --only design,bench |
-| Coverage, mutants, gate simulation, equivalence, crossings | signoff bars | not run | open |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 15 of 20; nine survivors listed for better tests | 766033f, mutants-1 |
+| Coverage, gate simulation, equivalence, crossings | signoff bars | not run | open |
 | Routing, DRC, LVS, antennas, IR drop (<= 3%) | signoff bars | not reached | open |
 
-The sign-off command has not been run whole. CI runs `signoff run --only lock,design,bench` and `signoff run --early` on the globally placed database; the early run passes its five checks.
+The sign-off command has not been run whole. CI runs `signoff run --only lock,design,bench,mutants` (all four pass at add6489) and `signoff run --early` on the globally placed database, which passes its five checks.
 
 ## Using the repository
 
@@ -42,7 +43,7 @@ The sign-off command has not been run whole. CI runs `signoff run --only lock,de
 | `python3 model/selftest.py` | Self-test of the reference model. |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model. |
 
-`make test` took 10 min 26 s from a clean clone on this machine's 15 cores (runs/ci-2.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
+`make test` took 10 min 58 s from a clean clone of add6489 on this machine's 15 cores (runs/ci-3.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
 
 Tools that the project needs, as installed on the `chip` machine: the `signoff` command (the project's sign-off; nothing here wraps or replaces its checks), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Magic, Netgen and Python 3 with NumPy. The PDK is sky130A in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
 
