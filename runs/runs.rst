@@ -66,3 +66,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      - 0.490
      - ci-3.rst
+   * - cts-1
+     - scripts committed at the end of the session
+     - global route, on a copy of place-1
+     - -0.354
+     - -3.84
+     - +0.021
+     - 0
+     - not routed
+     - 0.586 and the tree
+     - cts-1.rst

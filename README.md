@@ -16,8 +16,8 @@ The place-1 netlist predates 766033f, which corrected the register file's word s
 | ctl_clk / sym_clk setup at ss | 25 ns / 15.2737 ns | +1.467 ns / +3.394 ns at placement | 4f234ed, place-1 |
 | SRAM read path at ss (estimate) | slack >= 0 | +4.970 ns at placement | 4f234ed, place-1 |
 | Hold at ss and ff, 50 ps uncertainty | slack >= 0 | +0.166 ns at ff with ideal clocks; not measured with a clock tree | 4f234ed, place-1 |
-| Clock latency and skew | <= 3.5 ns, <= 0.6 ns | not met: no clock tree in the flow yet (a stock tree on a scratch copy gave 7.2 to 10.7 ns and 3.5 ns of skew at ss) | open |
-| Hold buffers | < 8% of cell area | not measured (no clock tree) | open |
+| Clock latency and skew | <= 3.5 ns, <= 0.6 ns | not met: the scripted spine tree on a copy of place-1 gives core_clk 3.85 to 4.21 ns at ss (skew 0.35 ns), within both at tt and ff; not yet run through make | cts-1 |
+| Hold buffers | < 8% of cell area | 13 hold buffers after the tree on a copy of place-1; the share check was not run on it | cts-1 |
 | Outline and starting utilization | 1.6:1, 46% | 1.601, 46.02% | 4f234ed, place-1 |
 | Pin sides, macro orientation, chains, layers | as the plan gives | check_targets PASS | 4f234ed, place-1 |
 | Scan shift through every chain | 10 chains, no domain crossed | 8 core_clk chains of 1,124 to 1,125 flops, 481 on ctl_clk, 723 on sym_clk; each pattern emerges after exactly its chain length (scripts/scan_shift) | 4f234ed, place-1 |
