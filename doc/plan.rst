@@ -206,8 +206,9 @@ Floorplan
 
 The die is 1.6:1, sized so that the synthesized cells and the macros fill 46% of the core at the floorplan. The macros take 2.01 mm2 (eight 479.78 x 397.5 um macros, DEINT and HAS). With the measured synthesized cell area A, the core area is ``(A + 2.01 mm2) / 0.46`` and its height the square root of that over 1.6. The flow computes the outline from the synthesis report, and the figures of each run are in runs/.
 
-- North row, flush with the north core edge, orientation FS so that dout1 and clk1 face south: SURV, APP0, APP1, CHK0, 60 um apart.
-- South row, flush with the south core edge, orientation N so that dout1 and clk1 face north: CHK1, APP2, APP3, CHK2, under the north row.
+- North row, 50 um from the north core edge, orientation FS so that dout1 and clk1 face south: SURV, APP0, APP1, CHK0, 60 um apart.
+- South row, 50 um from the south core edge, orientation N so that dout1 and clk1 face north: CHK1, APP2, APP3, CHK2, under the north row.
+- The 50 um outer channels hold the clkinv_8 drivers of the address and mask pins on the macros' outer edges and the write-side registers. Rows flush with the core edge were tried and left rows under 14 um, which get no taps, and no room for those drivers.
 - DEINT in the south-west corner, orientation N.
 - HAS at the east end of the middle band, on the mid-line.
 - The LDPC lanes and rotators sit in the middle band between the rows. The Viterbi decoder sits west of the lanes under SURV. CRC, GF engine and output sit around HAS, with the ``msg_`` output registers near the east edge. The input FIFO and register file sit near their pins at the west edge.

@@ -125,6 +125,7 @@ module ndec_tb;
   real         ctl_period;
   real         sym_phase;
   bit          setup_done;
+  bit          trace;             // +trace prints every message word and reset pin change
 
   int          errors;
   int          checks;
@@ -206,6 +207,7 @@ module ndec_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "inav";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.5;
     if (!$value$plusargs("seed=%d", seed)) seed = name_hash(test_name);
+    trace = $test$plusargs("trace");
     ctl_period = 2.0 * core_period;
     rng = seed | 1;
     sym_phase = real'((seed >> 8) % 15000) / 1000.0 + 0.1;
@@ -578,6 +580,7 @@ module ndec_tb;
           rx_count = 0;
         end
         if (rx_count == 0) rx_serial = core_serial;
+        if (trace) $display("TRACE %0.3f msg %h last %b", core_edge_t, held_data, held_last);
         rx_word[rx_count] = held_data;
         rx_count++;
         if (rx_count == int'(rx_word[0][4:0]) + 1 || held_last) begin
@@ -970,6 +973,7 @@ module ndec_tb;
 
   // RESETS
   task automatic assert_resets(input bit core, input bit ctl, input bit sym);
+    if (trace) $display("TRACE %0.3f assert core %b ctl %b sym %b", $realtime, core, ctl, sym);
     if (core) begin
       core_rst_n = 1'b0;
       core_assert_t = $realtime;
@@ -992,6 +996,7 @@ module ndec_tb;
   endtask
 
   task automatic release_resets(input bit core, input bit ctl, input bit sym);
+    if (trace) $display("TRACE %0.3f release core %b ctl %b sym %b", $realtime, core, ctl, sym);
     if (core) begin
       core_rst_n = 1'b1;
       core_release_t = $realtime;
@@ -1575,6 +1580,7 @@ module ndec_tb;
   endtask
 
   task automatic ctl_reset_case(input real length);
+    $display("NOTE ctl reset alone, %0.1f ns, at %s", length, now());
     for (int i = 0; i < 4; i++) send_packet(pick_packet(6'h3F, 1, 0), 0.0);
     start_gf_run();
     background_on = 1;
@@ -1593,6 +1599,7 @@ module ndec_tb;
     int first;
     int victim;
     int next;
+    $display("NOTE sym reset alone, %0.1f ns, at %s", length, now());
     first = pick_packet(6'h04, 0, 1);
     send_packet(first, 0.0);
     while (!tx_idle()) wait_core(8);
@@ -1618,6 +1625,7 @@ module ndec_tb;
   task automatic core_reset_case(input real length, input bit with_ctl);
     logic [31:0] data;
     logic [1:0]  resp;
+    $display("NOTE core reset alone, %0.1f ns, at %s", length, now());
     for (int i = 0; i < 5; i++) send_packet(pick_packet(6'h3F, 0, 0), 0.0);
     start_gf_run();
     #(real'(random_range(800, 2500)));
@@ -1652,7 +1660,8 @@ module ndec_tb;
   task automatic all_reset_case(input real length, input bit stagger);
     real offset [3];
     real hold [3];
-    for (int i = 0; i < 5; i++) send_packet(pick_packet(6'h3F, 0, 0), 0.0);
+    $display("NOTE all resets together, %s, at %s", stagger ? "staggered" : "at once", now());
+    for (int i = 0; i < 5; i++) send_packet(pick_packet(6'h3F, 1, 0), 0.0);
     start_gf_run();
     #(real'(random_range(500, 3000)));
     wait_mid_packet();
@@ -1660,7 +1669,7 @@ module ndec_tb;
       offset[i] = stagger ? real'(random_range(0, 60000)) / 1000.0 : 0.0;
       hold[i] = stagger ? length + real'(random_range(0, 80000)) / 1000.0 : length;
     end
-    send_packet(pick_packet(6'h3F, 0, 1), 0.0);
+    send_packet(pick_packet(6'h3F, 1, 1), 0.0);
     fork
       begin
         #(offset[0]);
@@ -1781,7 +1790,7 @@ module ndec_tb;
     ctl_reset_case(MIN_RESET + real'(random_range(0, 200)));
     sym_reset_case(MIN_RESET);
     sym_reset_case(MIN_RESET + real'(random_range(0, 200)));
-    core_reset_case(400.0, 1);
+    core_reset_case(700.0, 1);
     core_reset_case(MIN_RESET, 0);
 
     // ALL TOGETHER
@@ -1793,6 +1802,7 @@ module ndec_tb;
 
     // ASSERTION PHASE SWEEP
     gap_percent = 0;
+    $display("NOTE assertion sweeps of sym_rst_n and core_rst_n from %s", now());
     for (int step = 0; step < 16; step++) sweep_case(0, step);
     for (int step = 0; step < 16; step++) sweep_case(1, step);
     settle();
