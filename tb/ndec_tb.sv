@@ -124,12 +124,12 @@ module ndec_tb;
   real         core_period;
   real         ctl_period;
   real         sym_phase;
-  bit          setup_done;
+  bit          setup_done = 1'b0;
   bit          trace;             // +trace prints every message word and reset pin change
 
-  int          errors;
-  int          checks;
-  bit          finished;
+  int          errors = 0;
+  int          checks = 0;
+  bit          finished = 1'b0;
   real         watchdog_ns;
 
   // CASE DATA
@@ -163,7 +163,7 @@ module ndec_tb;
   int          expect_msg    [$];
   bit          expect_may    [$];
   real         expect_time   [$];
-  int          received    [3];
+  int          received    [3] = '{0, 0, 0};
 
   int          r12_worst;
   int          r12_count;
@@ -471,7 +471,7 @@ module ndec_tb;
   logic [31:0] rx_word [64];
   int          rx_count;
   int          rx_serial;
-  int          messages_cut;
+  int          messages_cut = 0;
 
   function automatic bit next_ready();
     case (ready_mode)
@@ -564,6 +564,7 @@ module ndec_tb;
     logic [31:0] held_data;
     logic        held_last;
     int          held_serial;
+    int          word_serial;
     setup();
     msg_tready = 1'b0;
     took = 0;
@@ -575,11 +576,14 @@ module ndec_tb;
       @(posedge core_clk);
       #(DRIVE);
       if (took) begin
-        if (rx_count > 0 && rx_serial != core_serial) begin
+        // Words taken in the three cycles before a core reset takes effect still belong to
+        // the time before it.
+        word_serial = (core_edge_t > core_assert_t + 3.0 * core_period + 0.5) ? core_serial : core_serial - 1;
+        if (rx_count > 0 && rx_serial != word_serial) begin
           messages_cut++;
           rx_count = 0;
         end
-        if (rx_count == 0) rx_serial = core_serial;
+        if (rx_count == 0) rx_serial = word_serial;
         if (trace) $display("TRACE %0.3f msg %h last %b", core_edge_t, held_data, held_last);
         rx_word[rx_count] = held_data;
         rx_count++;
@@ -624,14 +628,14 @@ module ndec_tb;
   int          tx_fragment;
   int          tx_core_serial;
   int          tx_sym_serial;
-  int          fragments;
-  int          tx_done;
-  int          tx_aborted;
-  longint      stall_cycles;
-  int          stall_run;
-  int          stall_longest;
+  int          fragments = 0;
+  int          tx_done = 0;
+  int          tx_aborted = 0;
+  longint      stall_cycles = 0;
+  int          stall_run = 0;
+  int          stall_longest = 0;
   real         last_beat_t;
-  int          leo_sent;
+  int          leo_sent = 0;
 
   task automatic send_packet(input int p, input real not_before);
     tx_pkt.push_back(p);
@@ -676,6 +680,8 @@ module ndec_tb;
     tx_index++;
     if (tx_index == pkt_beats[tx_current]) begin
       last_beat_t = edge_t;
+      if (trace) $display("TRACE %0.3f packet %0d done, tuser %h, message %0d, lost %b, fragment %0d", edge_t, tx_current,
+                          beat_mem[pkt_base[tx_current]][39:32], pkt_msg[tx_current], tx_lost, tx_fragment);
       if (!tx_lost) begin
         if (pkt_msg[tx_current] >= 0) expect_message(pkt_msg[tx_current], 1'b0, edge_t);
         if (pkt_cut[tx_current]) expect_page_errors++;
@@ -706,6 +712,7 @@ module ndec_tb;
       end
       if (!sym_rst_n) begin
         if (tx_active) tx_aborted++;
+        if (tx_active && trace) $display("TRACE %0.3f packet %0d aborted at beat %0d", $realtime, tx_current, tx_index);
         tx_active = 0;
         sym_tvalid = 1'b0;
       end else if (!sym_tvalid) begin
@@ -1162,6 +1169,8 @@ module ndec_tb;
 
   // Picks a packet from the libraries in kinds (bit k for library k). Rate-1/2 LEO channels
   // decode the same with the rate table at its reset value, which a ctl reset may bring.
+  // A fresh packet has no copy queued or awaited, so that a copy a reset lost is never
+  // taken for it.
   function automatic int pick_packet(input int kinds, input bit rate12_only, input bit fresh);
     for (int attempt = 0; attempt < 200; attempt++) begin
       int k;
@@ -1216,7 +1225,7 @@ module ndec_tb;
   endtask
 
   // REGISTERS TEST
-  int          same_cycle_races;
+  int          same_cycle_races = 0;
 
   task automatic race_write_read(input logic [11:0] addr, input logic [31:0] old_value, input logic [31:0] new_value,
                                  input logic [31:0] mask);
@@ -1581,7 +1590,7 @@ module ndec_tb;
 
   task automatic ctl_reset_case(input real length);
     $display("NOTE ctl reset alone, %0.1f ns, at %s", length, now());
-    for (int i = 0; i < 4; i++) send_packet(pick_packet(6'h3F, 1, 0), 0.0);
+    for (int i = 0; i < 4; i++) send_packet(pick_packet(6'h3F, 1, 1), 0.0);
     start_gf_run();
     background_on = 1;
     fork background_reads(); join_none
@@ -1626,7 +1635,7 @@ module ndec_tb;
     logic [31:0] data;
     logic [1:0]  resp;
     $display("NOTE core reset alone, %0.1f ns, at %s", length, now());
-    for (int i = 0; i < 5; i++) send_packet(pick_packet(6'h3F, 0, 0), 0.0);
+    for (int i = 0; i < 5; i++) send_packet(pick_packet(6'h3F, 0, 1), 0.0);
     start_gf_run();
     #(real'(random_range(800, 2500)));
     wait_mid_packet();
@@ -1661,7 +1670,7 @@ module ndec_tb;
     real offset [3];
     real hold [3];
     $display("NOTE all resets together, %s, at %s", stagger ? "staggered" : "at once", now());
-    for (int i = 0; i < 5; i++) send_packet(pick_packet(6'h3F, 1, 0), 0.0);
+    for (int i = 0; i < 5; i++) send_packet(pick_packet(6'h3F, 1, 1), 0.0);
     start_gf_run();
     #(real'(random_range(500, 3000)));
     wait_mid_packet();
@@ -1705,7 +1714,7 @@ module ndec_tb;
     ready_mode = 1;
     ready_percent = random_range(40, 95);
     gap_percent = random_range(0, 30);
-    for (int i = 0; i < 6; i++) send_packet(pick_packet(6'h3F, mask[1], 0), 0.0);
+    for (int i = 0; i < 6; i++) send_packet(pick_packet(6'h3F, mask[1], 1), 0.0);
     if (chance(50)) start_gf_run();
     #(real'(random_range(1000, 8000)));
     for (int i = 0; i < 3; i++) begin
