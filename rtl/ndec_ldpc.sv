@@ -335,7 +335,7 @@ module ndec_ldpc #(
   end
 
   always @(posedge clk) begin
-    if (check_enable) begin
+    if (check_enable && rst_n) begin
       // DR-2: no read of an address in the cycle in which a write to it is issued
       assert (!(app_read_enable && app_write_enable && app_read_address == app_write_address));
       assert (!(chk_read_enable && chk_write_enable && chk_read_address == chk_write_address));

@@ -516,7 +516,7 @@ module ndec_ldpc_ctrl #(
   end
 
   always @(posedge clk) begin
-    if (check_enable) begin
+    if (check_enable && rst_n) begin
       // DR-1: one write phase at a time, so one write a cycle on each port 0
       assert (!(output_trigger && output_active && !output_last));
       assert (!(write_valid[1] && load_write));
