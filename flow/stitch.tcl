@@ -19,6 +19,10 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock [list $x $y $inst]
 }
 
+proc has_reset {inst} {
+  expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}
+}
+
 # Serpentine through horizontal bands of about 200 um.
 set core [$block getCoreArea]
 set band [dbu 200]
@@ -33,6 +37,27 @@ foreach clock [lsort -unique $chain_clocks] {
   }
   set order [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $flop 2}]
   set total [llength $order]
+
+  # Each chain's last place goes to the nearest flop in the order that has a
+  # reset and is not a synchronizer's first stage. A chain that ends on a
+  # first stage fails the crossing check, and one that ends on a flop without
+  # reset leaves scan_out unknown after reset in functional mode.
+  set ends {}
+  for {set i 0} {$i < $count} {incr i} { lappend ends [expr {($i + 1) * $total / $count - 1}] }
+  foreach end $ends {
+    for {set step 0} {$step < $total} {incr step} {
+      set found ""
+      foreach other [list [expr {$end - $step}] [expr {$end + $step}]] {
+        if {$other < 0 || $other >= $total || ($step && $other in $ends)} continue
+        set inst [lindex $order $other]
+        if {[has_reset $inst] && ![first_stage $inst $clock]} { set found $other; break }
+      }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} { error "no $clock flop with a reset may end a chain" }
+    set order [lreplace [lreplace $order $found $found [lindex $order $end]] $end $end [lindex $order $found]]
+  }
+
   for {set i 0} {$i < $count} {incr i} {
     set first [expr {$i * $total / $count}]
     set last [expr {($i + 1) * $total / $count - 1}]
@@ -51,16 +76,6 @@ set used {}
 set index 0
 foreach clock $chain_clocks {
   set chain [lindex [dict get $chains $clock] [llength [lsearch -all [lrange $chain_clocks 0 [expr {$index - 1}]] $clock]]]
-
-  # No chain ends on a synchronizer's first stage: the nearest flop that is
-  # not one takes the last place.
-  set last [expr {[llength $chain] - 1}]
-  if {[first_stage [lindex $chain $last] $clock]} {
-    set other [expr {$last - 1}]
-    while {$other >= 0 && [first_stage [lindex $chain $other] $clock]} { incr other -1 }
-    if {$other < 0} { error "chain $index holds only first stages" }
-    set chain [lreplace [lreplace $chain $other $other [lindex $chain $last]] $last $last [lindex $chain $other]]
-  }
 
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $chain {
