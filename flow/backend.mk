@@ -1,6 +1,6 @@
 # CLOCK TREE, ROUTING AND FINAL VIEWS
-# Included by the Makefile after its own stages. These stages run on four threads.
-BACKEND_THREADS = 4
+# Included by the Makefile after its own stages.
+BACKEND_THREADS = $(THREADS)
 BACKEND_OPENROAD = openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 FINAL_VIEWS = $(BUILD)/final/ndec.odb $(BUILD)/final/ndec.def $(BUILD)/final/ndec.v $(BUILD)/final/ndec.gds \
   $(BUILD)/final/ndec_ss_100C_1v60.spef $(BUILD)/final/ndec_tt_025C_1v80.spef $(BUILD)/final/ndec_ff_n40C_1v95.spef
@@ -32,3 +32,41 @@ final: route
 	  -- env THREADS=$(BACKEND_THREADS) IN_DB=$(BUILD)/route/ndec.odb FINAL_DIR=$(BUILD)/final \
 	    $(BACKEND_OPENROAD) flow/final.tcl
 	@grep "^final:" $(BUILD)/final/log.txt
+
+# SIGN-OFF
+# The project's own checks on the final views, then the sign-off command,
+# whose figures go to runs/signoff.csv. Every check runs even when an earlier
+# one fails, and the target fails if any did.
+OWN_CHECKS = own-cells own-floorplan own-targets own-xprop own-scan own-clock own-hold
+FINAL_SPEF = $(BUILD)/final/ndec_{corner}.spef
+.PHONY: signoff $(OWN_CHECKS)
+
+own-cells: final
+	python3 scripts/check_cells $(BUILD)/synth/ndec.v $(BUILD)/final/ndec.v
+
+own-floorplan: final
+	env DB=$(BUILD)/floorplan/ndec.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+own-targets: final
+	env DB=$(BUILD)/final/ndec.odb LEGALIZED=1 $(OPENROAD) scripts/check_targets.tcl
+
+own-xprop: final
+	python3 scripts/xprop_check --work $(BUILD)/xprop/rtl
+	python3 scripts/xprop_check --work $(BUILD)/xprop/synth $(BUILD)/synth/ndec.v
+	python3 scripts/xprop_check --work $(BUILD)/xprop/final $(BUILD)/final/ndec.v
+
+own-scan: final
+	python3 scripts/scan_shift --threads $(THREADS) --work $(BUILD)/scan_shift_final $(BUILD)/final/ndec.odb
+
+own-clock: final
+	python3 scripts/check_clock --threads $(THREADS) --spef "$(FINAL_SPEF)" --table $(CHECKS)/clock.txt \
+	  $(BUILD)/final/ndec.odb
+
+own-hold: final
+	env DB=$(BUILD)/final/ndec.odb $(OPENROAD) scripts/check_hold_share.tcl
+
+signoff: final
+	status=0; \
+	$(MAKE) -k $(OWN_CHECKS) check-faults check-own-faults || status=1; \
+	signoff run signoff/ndec.toml -j $(THREADS) --record || status=1; \
+	exit $$status

@@ -1,13 +1,14 @@
 # CLOCK TREE CELLS
-# Every cell of the trees is placed by coordinates and has an output net of
-# its own name. clock_nodes keeps each trunk node as {net inverted x y parent},
-# and clock_taps each tap as {net x y node}, so that a tap knows whether it
-# needs an inverter to give its sinks the upright clock, and balancing knows
-# which taps lie below a node.
+# Every cell of the trees is placed by coordinates and drives a net of its
+# own, named after it. clock_nodes keeps each trunk node as
+# {net inverted x y parent}, and clock_taps each tap as {net x y node}, so
+# that a tap knows whether it needs an inverter to give its sinks the
+# upright clock, and balancing knows which taps lie below a node.
 set clock_nodes {}
 set clock_taps {}
 set leaf_size 20   ;# sinks of one leaf inverter
 set fanout 6       ;# inverters driven by one inverter above the leaves
+set tap_count 8    ;# taps driven by one trunk node, at most
 
 proc clock_master {cell} {
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
@@ -31,13 +32,15 @@ proc input_of {inst} {
 }
 
 # Cell centred on (x, y) um, driven by net input; returns its new output net.
+# The net must not share the cell's name: OpenRCX and the SPEF reader then
+# mix the two up and leave the net without its wire.
 proc clock_cell {name cell x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [clock_master $cell] $name]
   set master [$inst getMaster]
   $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [output_of $inst] connect $net
   [$inst findITerm A] connect $input
@@ -121,37 +124,37 @@ proc middle_of {points} {
 
 # TAPS
 # The sinks of a trunk node are cut into leaf groups of at most leaf_size,
-# each behind a clkinv_8 at its middle. The leaf inverters are grouped again
-# by at most fanout, level by level, until at most two drivers are left;
-# these are the node's taps. Every level inverts. Where the count of levels
-# would leave the clock inverted at the sinks, each tap gets one more
-# clkinv_8 beside it: a loaded clkbuf_8 rises far more slowly at ss.
-proc grow_taps {node sinks} {
+# each behind a driver at its middle. The leaf drivers are grouped again by
+# at most fanout, level by level, until at most tap_count are left; these are
+# the node's taps, which the node drives itself. Upper levels are clkinv_8.
+# Where the count of inverting levels would leave the clock inverted at the
+# sinks, the leaves are clkbuf_8 instead: it costs about 0.15 ns more than an
+# inverter at ss, where one more level would cost 0.35 to 0.45 ns.
+proc grow_taps {node sinks {tap_count 8}} {
   global clock_nodes clock_taps leaf_size fanout
   lassign [dict get $clock_nodes $node] input inverted
   set level [list [lmap iterm $sinks {list {*}[pin_point $iterm] $iterm}]]
   set size $leaf_size
-  while {[llength [lindex $level end]] > 2 || [llength $level] == 1} {
+  while {[llength [lindex $level end]] > $tap_count || [llength $level] == 1} {
     set groups [split_points [lindex $level end] $size]
     lappend level [lmap group $groups {list {*}[middle_of $group] $group}]
     set size $fanout
   }
   set depth [expr {[llength $level] - 1}]
+  set leaf [expr {($inverted + $depth) % 2 ? "clkbuf_8" : "clkinv_8"}]
   set index 1
   foreach tap [lindex $level end] {
     lassign $tap x y members
     set name ${node}_tap_$index
-    set feed $input
-    if {($inverted + $depth) % 2} { set feed [clock_cell ${name}_flip clkinv_8 $x [expr {$y + 2.72}] $input] }
-    set net [clock_cell $name clkinv_8 $x $y $feed]
+    set net [clock_cell $name [expr {$depth == 1 ? $leaf : "clkinv_8"}] $x $y $input]
     dict set clock_taps $name [list $net $x $y $node]
-    grow_level $name $net $members [expr {$depth - 1}]
+    grow_level $name $net $members [expr {$depth - 1}] $leaf
     incr index
   }
 }
 
 # Drivers of one level below net, and the levels under them.
-proc grow_level {name net members depth} {
+proc grow_level {name net members depth leaf} {
   if {$depth == 0} {
     foreach member $members { move_sink [lindex $member 2] $net }
     return
@@ -160,7 +163,8 @@ proc grow_level {name net members depth} {
   foreach member $members {
     lassign $member x y below
     set child ${name}_$index
-    grow_level $child [clock_cell $child clkinv_8 $x $y $net] $below [expr {$depth - 1}]
+    set cell [expr {$depth == 1 ? $leaf : "clkinv_8"}]
+    grow_level $child [clock_cell $child $cell $x $y $net] $below [expr {$depth - 1}] $leaf
     incr index
   }
 }

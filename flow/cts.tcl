@@ -134,7 +134,7 @@ foreach x $columns south_y $south_band {
   incr index
 }
 set last [llength $columns]
-trunk_node core_clk_east_north core_clk_north_$last clkinv_8 $east_x $north_band
+trunk_node core_clk_east_north core_clk_up_$last clkinv_8 $east_x $north_band
 trunk_node core_clk_east_south core_clk_south_$last clkinv_8 $east_x [lindex $south_band end]
 lappend tapped core_clk_east_north core_clk_east_south
 
@@ -190,7 +190,8 @@ dict for {gate nodes} $gated {
     dict lappend groups [nearest_node $x $y $nodes] $iterm
   }
 }
-dict for {node sinks} $groups { grow_taps $node $sinks }
+# The west node feeds the first gates too, so it drives only two taps.
+dict for {node sinks} $groups { grow_taps $node $sinks [expr {$node eq "core_clk_west" ? 2 : $tap_count}] }
 set core_taps [dict keys $clock_taps]
 puts "cts: core_clk sinks on [llength $core_taps] taps"
 

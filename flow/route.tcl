@@ -36,6 +36,15 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
+# ELECTRICAL REPAIR
+# The diodes load their nets: without this, 1,151 pins were over their slew
+# or capacitance limit, up to 2.4 ns against 1.5 in the Viterbi page buffer.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
+
 global_connect
 estimate_parasitics -global_routing
 source flow/timing_report.tcl
@@ -52,7 +61,7 @@ detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -drou
 
 # Diodes the router's own wiring still needs, then a repair pass.
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas.rpt]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $reports/antennas.rpt
