@@ -21,8 +21,8 @@ record() {
 }
 
 # FUNCTION
-# Lock, design description, bench and mutants on the RTL.
-signoff run signoff/ndec.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function \
+# Lock, design description, bench, mutants and coverage on the RTL.
+signoff run signoff/ndec.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function \
   > "$LOGS/function.log" 2>&1 &
 function_pid=$!
 

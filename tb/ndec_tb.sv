@@ -167,6 +167,8 @@ module ndec_tb;
 
   int          r12_worst;
   int          r12_count;
+  int          ldpc_latency [$];  // core cycles from the last beat to the last word
+  logic [31:0] ldpc_header  [$];
 
   // RESET BOOKKEEPING
   real         core_assert_t;
@@ -467,6 +469,7 @@ module ndec_tb;
   int          high_max;
   int          ready_left;
   bit          ready_state;
+  bit          ready_hold;        // msg_tready held low whatever the mode
 
   logic [31:0] rx_word [64];
   int          rx_count;
@@ -474,6 +477,7 @@ module ndec_tb;
   int          messages_cut = 0;
 
   function automatic bit next_ready();
+    if (ready_hold) return 1'b0;
     case (ready_mode)
       0: return 1'b1;
       1: return chance(ready_percent);
@@ -546,6 +550,11 @@ module ndec_tb;
       return;
     end
     received[source]++;
+    if (source == LDPC && expect_time[found] >= 0.0) begin
+      ldpc_latency.push_back(int'($floor((end_t - core_first_t) / core_period + 0.5))
+                             - int'($ceil((expect_time[found] - core_first_t) / core_period - 0.001)));
+      ldpc_header.push_back(rx_word[0]);
+    end
     if (source == LDPC && rx_word[0][25:24] == 2'd3 && rx_word[0][4:0] == 5'd6 && expect_time[found] >= 0.0) begin
       int first_edge;
       int last_edge;
@@ -753,6 +762,8 @@ module ndec_tb;
   int          response_delay_max;
   int          ctl_timeout_cycles;
   logic [4:0]  irq_enable_shadow;
+  logic [4:0]  irq_enable_live;   // as of the last accepted write, for the interrupt monitor
+  longint      irq_enable_cycle;  // ctl cycle of that write
 
   task automatic ctl_align();
     if ($realtime < ctl_edge_t + DRIVE - 0.01 || $realtime > ctl_edge_t + DRIVE + 0.01) begin
@@ -794,6 +805,10 @@ module ndec_tb;
     @(posedge ctl_clk);
     #(DRIVE);
     write_accept_cycle = ctl_cycle;
+    if (addr[11:2] == IRQ_ENABLE[11:2] && strobe == 4'hF && ctl_rst_n) begin
+      irq_enable_live = data[4:0];
+      irq_enable_cycle = ctl_cycle;
+    end
     ctl_awvalid = 1'b0;
     ctl_wvalid = 1'b0;
     ctl_awaddr = 12'hFFF;
@@ -953,6 +968,10 @@ module ndec_tb;
           fail($sformatf("control outputs active during a ctl reset: awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
                          ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid, ctl_irq));
       end
+      // ctl_irq may follow a write of IRQ_ENABLE one cycle late, and never rises
+      // while every event is disabled.
+      if (ctl_rst_n && irq_enable_live == 5'b0 && ctl_cycle > irq_enable_cycle + 1 && ctl_irq !== 1'b0)
+        fail("ctl_irq high while IRQ_ENABLE is 0");
       if (ctl_rst_n && serial == ctl_serial) begin
         if (b_wait && (ctl_bvalid !== 1'b1 || ctl_bresp !== b_held)) fail("write response changed before it was accepted");
         if (r_wait && (ctl_rvalid !== 1'b1 || ctl_rresp !== r_held || ctl_rdata !== r_data_held))
@@ -993,6 +1012,8 @@ module ndec_tb;
       ctl_assert_t = $realtime;
       ctl_serial++;
       irq_enable_shadow = 5'b0;
+      irq_enable_live = 5'b0;
+      irq_enable_cycle = ctl_cycle + 4;
     end
     if (sym) begin
       sym_rst_n = 1'b0;
@@ -1129,6 +1150,7 @@ module ndec_tb;
   task automatic leo_test();
     int previous;
     page_test("leo_r12", 32'h3, 1);
+    paced_leo_pass("leo_r12");
     previous = received[LDPC];
     ready_mode = 0;
     gap_percent = 0;
@@ -1140,6 +1162,13 @@ module ndec_tb;
     checks++;
     if (received[LDPC] - previous != case_messages)
       fail($sformatf("leo_full: %0d messages received, %0d expected", received[LDPC] - previous, case_messages));
+    paced_leo_pass("leo_full");
+    expect_quiet_status();
+  endtask
+
+  task automatic leo_rate_test(input string name);
+    page_test(name, 32'h3, 1);
+    paced_leo_pass(name);
     expect_quiet_status();
   endtask
 
@@ -1227,6 +1256,127 @@ module ndec_tb;
   // REGISTERS TEST
   int          same_cycle_races = 0;
 
+  // Value of a register at rest with the given configuration, or 0 for an address off the map.
+  function automatic bit map_value(input logic [11:0] addr, input logic [31:0] ctrl, input logic [31:0] rates [4],
+                                   input logic [31:0] coefs [8], output logic [31:0] value);
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    value = 32'h0;
+    if (word == ID) value = ID_VALUE;
+    else if (word == CTRL) value = ctrl;
+    else if (word >= LEO_RATE0 && word < LEO_RATE0 + 12'h10) value = rates[word[3:2]];
+    else if (word >= GF_COEF0 && word < GF_COEF0 + 12'h20) value = coefs[word[4:2]];
+    else if (word == IRQ_STATUS || word == IRQ_ENABLE || word == STATUS || word == PAGE_ERRORS || word == HAS_DROPS
+             || word == HAS_USED || word == HAS_FREE || word == HAS_INFO || word == GF_CTRL || word == GF_STATUS) value = 32'h0;
+    else return 0;
+    return 1;
+  endfunction
+
+  // Reads every address one bit away from a register of the map, and writes those
+  // off the map, so that a decode which ignores an address bit shows as an alias.
+  task automatic decode_sweep(input logic [31:0] ctrl, input logic [31:0] rates [4], input logic [31:0] coefs [8]);
+    logic [11:0] registers [24];
+    logic [31:0] data;
+    logic [31:0] want;
+    logic [1:0]  resp;
+    int          aliases;
+    registers[0] = ID;
+    registers[1] = CTRL;
+    registers[2] = IRQ_STATUS;
+    registers[3] = IRQ_ENABLE;
+    registers[4] = STATUS;
+    registers[5] = PAGE_ERRORS;
+    registers[6] = HAS_DROPS;
+    registers[7] = HAS_USED;
+    registers[8] = HAS_FREE;
+    registers[9] = HAS_INFO;
+    registers[10] = GF_CTRL;
+    registers[11] = GF_STATUS;
+    for (int n = 0; n < 4; n++) registers[12 + n] = LEO_RATE0 + 12'(4 * n);
+    for (int n = 0; n < 8; n++) registers[16 + n] = GF_COEF0 + 12'(4 * n);
+    aliases = 0;
+    for (int r = 0; r < 24; r++) begin
+      for (int b = 2; b < 12; b++) begin
+        logic [11:0] addr;
+        bit          mapped;
+        addr = registers[r] ^ (12'h1 << b);
+        mapped = map_value(addr, ctrl, rates, coefs, want);
+        ctl_read(addr, data, resp);
+        checks++;
+        if (mapped && (resp !== OKAY || data !== want))
+          fail($sformatf("read of %h gave %h with %b, expected %h with OKAY", addr, data, resp, want));
+        if (!mapped && (resp !== SLVERR || data !== 32'h0))
+          fail($sformatf("read of unmapped %h gave %h with %b, expected 0 with SLVERR", addr, data, resp));
+        if (!mapped) begin
+          write_expect(addr, 32'hFFFF_FFFF, 4'hF, SLVERR);
+          aliases++;
+        end
+      end
+    end
+    for (int r = 0; r < 24; r++) begin
+      void'(map_value(registers[r], ctrl, rates, coefs, want));
+      read_expect(registers[r], want, '1);
+    end
+    $display("NOTE decode sweep: %0d neighbours off the map read and written", aliases);
+  endtask
+
+  // A GF start while the previous GF message still waits for the arbiter is accepted, and
+  // the run reads nothing until that message has left its buffer. A page message and the
+  // held msg_tready fill the output FIFO, so the first run's message cannot leave whole.
+  task automatic gf_start_behind_message();
+    int          first_pkt;
+    int          packets;
+    int          first_msg;
+    int          messages;
+    int          polls;
+    int          viterbi_before;
+    int          gf_before;
+    logic [31:0] data;
+    load_case("inav", 1, first_pkt, packets, first_msg, messages);
+    viterbi_before = received[VITERBI];
+    gf_before = received[GF];
+    ready_hold = 1;
+    send_packet(first_pkt, 0.0);
+    polls = 0;
+    while (msg_tvalid !== 1'b1 && polls < 1000) begin
+      wait_core(8);
+      polls++;
+    end
+    check(msg_tvalid === 1'b1, "the page message never reached msg_tvalid");
+    wait_core(40);
+
+    expect_message(gf_zero_message(8'h61), 1'b0, -1.0);
+    write_reg(GF_CTRL, 32'h0000_6101);
+    polls = 0;
+    do begin
+      wait_ctl(16);
+      read_reg(IRQ_STATUS, data);
+      polls++;
+    end while (!data[GF_DONE] && polls < 100);
+    check(data[GF_DONE] === 1'b1, "the first GF run never raised gf_done");
+    write_reg(IRQ_STATUS, 32'h1 << GF_DONE);
+
+    expect_message(gf_zero_message(8'h62), 1'b0, -1.0);
+    write_expect(GF_CTRL, 32'h0000_6201, 4'hF, OKAY);
+    read_expect(GF_STATUS, 32'h1, '1);
+    wait_core(2000);
+    read_expect(GF_STATUS, 32'h1, '1);
+    read_expect(IRQ_STATUS, 32'h0, 32'h1F);
+    checks++;
+    if (received[VITERBI] != viterbi_before || received[GF] != gf_before)
+      fail("a message left while msg_tready was held low");
+
+    ready_hold = 0;
+    drain("GF start behind a message", 100000.0);
+    checks++;
+    if (received[VITERBI] != viterbi_before + 1 || received[GF] != gf_before + 2)
+      fail($sformatf("after the held messages: %0d page and %0d GF messages, expected 1 and 2",
+                     received[VITERBI] - viterbi_before, received[GF] - gf_before));
+    read_expect(GF_STATUS, 32'h0, '1);
+    read_expect(IRQ_STATUS, 32'h1 << GF_DONE, 32'h1F);
+    write_reg(IRQ_STATUS, 32'h1 << GF_DONE);
+  endtask
+
   task automatic race_write_read(input logic [11:0] addr, input logic [31:0] old_value, input logic [31:0] new_value,
                                  input logic [31:0] mask);
     logic [31:0] data;
@@ -1276,6 +1426,8 @@ module ndec_tb;
     read_expect(HAS_INFO, 32'h0, '1);
     for (int n = 0; n < 8; n++) read_expect(GF_COEF0 + 12'(4 * n), 32'h0, '1);
     read_expect(GF_STATUS, 32'h0, '1);
+    read_expect(HAS_FREE, 32'h0, '1);
+    read_expect(GF_CTRL, 32'h0, '1);
 
     // READ AND WRITE BACK
     for (int value = 0; value < 4; value++) begin
@@ -1331,6 +1483,9 @@ module ndec_tb;
     for (int n = 0; n < 4; n++) read_expect(LEO_RATE0 + 12'(4 * n), rates[n], '1);
     for (int n = 0; n < 8; n++) read_expect(GF_COEF0 + 12'(4 * n), coefs[n], '1);
     read_expect(GF_STATUS, 32'h0, '1);
+
+    // NEIGHBOURS OF EVERY REGISTER
+    decode_sweep(32'h1, rates, coefs);
 
     // READ-ONLY REGISTERS IGNORE WRITES
     begin
@@ -1415,6 +1570,14 @@ module ndec_tb;
     write_expect(IRQ_STATUS, 32'h1F, 4'b1110, SLVERR);
     read_expect(IRQ_STATUS, 32'h18, 32'h1F);
     expect_irq(1'b0, 4, "with IRQ_ENABLE at 0");
+
+    // WRITES ELSEWHERE WITH EVENTS PENDING
+    // The interrupt monitor fails a run if ctl_irq rises while IRQ_ENABLE is 0.
+    write_reg(CTRL, 32'hFFFF_FFFF);
+    write_reg(ID, 32'hFFFF_FFFF);
+    read_expect(CTRL, 32'h3, '1);
+    read_expect(IRQ_STATUS, 32'h18, 32'h1F);
+    expect_irq(1'b0, 0, "after writes to other registers with IRQ_ENABLE at 0");
     write_reg(IRQ_ENABLE, 32'h1 << GF_DONE);
     expect_irq(1'b1, 3, "after enabling a set event");
     write_reg(IRQ_STATUS, 32'h1 << GF_REFUSED);
@@ -1443,6 +1606,9 @@ module ndec_tb;
     expect_irq(1'b1, 0, "after gf_done");
     write_reg(IRQ_STATUS, 32'h1F);
     expect_irq(1'b0, 3, "after clearing gf_done");
+
+    // A GF START WHILE THE LAST GF MESSAGE WAITS
+    gf_start_behind_message();
 
     // PAGE ERROR EVENT, AND A GOOD PAGE AFTER IT
     load_case("leo_r34", 1, good, messages, first_msg, messages);
@@ -1780,6 +1946,40 @@ module ndec_tb;
     drain("reset sweep", 1.0e6, 40);
   endtask
 
+  // In scan mode the reset pins reach the logic without their synchronizers, so the
+  // ready outputs fall as the pins fall instead of two or three edges later.
+  task automatic scan_mode_reset_case();
+    $display("NOTE ctl and sym resets in scan mode at %s", now());
+    wait_ctl(4);
+    scan_mode = 1'b1;
+    wait_ctl(2);
+    checks++;
+    if (ctl_arready !== 1'b1 || ctl_awready !== 1'b1 || sym_tready !== 1'b1)
+      fail($sformatf("ready outputs low before the scan-mode reset: arready %b awready %b sym_tready %b",
+                     ctl_arready, ctl_awready, sym_tready));
+    #(ctl_period / 2.0);
+    assert_resets(0, 1, 1);
+    #(LOOK);
+    checks++;
+    if (ctl_arready !== 1'b0 || ctl_awready !== 1'b0 || sym_tready !== 1'b0)
+      fail($sformatf("ready outputs did not fall with the reset pins in scan mode: arready %b awready %b sym_tready %b",
+                     ctl_arready, ctl_awready, sym_tready));
+    #(MIN_RESET);
+    wait_ctl(1);
+    release_resets(0, 1, 0);
+    @(posedge sym_clk);
+    #(DRIVE);
+    release_resets(0, 0, 1);
+    wait_ctl(2);
+    scan_mode = 1'b0;
+    wait_ctl(2);
+    after_ctl_reset();
+    send_packet(pick_packet(6'h3F, 0, 1), 0.0);
+    drain("after the scan-mode reset", 1.0e6);
+    check_page_errors();
+    expect_quiet_status();
+  endtask
+
   task automatic resets_test();
     int bad;
     watchdog_ns = 6.0e6;
@@ -1817,6 +2017,9 @@ module ndec_tb;
     settle();
     check_page_errors();
     expect_quiet_status();
+
+    // SCAN MODE
+    scan_mode_reset_case();
   endtask
 
   `include "ndec_tb_runs.svh"
@@ -1849,6 +2052,9 @@ module ndec_tb;
     response_delay_max = 0;
     ctl_timeout_cycles = 4000;
     irq_enable_shadow = 5'b0;
+    irq_enable_live = 5'b0;
+    irq_enable_cycle = 0;
+    ready_hold = 0;
     ready_mode = 0;
     ready_percent = 100;
     gap_percent = 0;
@@ -1873,8 +2079,8 @@ module ndec_tb;
       "fnav":         page_test("fnav", 32'h3, 1);
       "e6b":          page_test("e6b", 32'h3, 1);
       "leo_r12":      leo_test();
-      "leo_r23":      page_test("leo_r23", 32'h3, 1);
-      "leo_r34":      page_test("leo_r34", 32'h3, 1);
+      "leo_r23":      leo_rate_test("leo_r23");
+      "leo_r34":      leo_rate_test("leo_r34");
       "registers":    registers_test();
       "malformed":    malformed_test();
       "backpressure": backpressure_test();

@@ -48,6 +48,77 @@
     read_expect(HAS_USED, used & ~(32'h1 << slot), '1);
   endtask
 
+  // HAS STORE LIMITS
+  // Batches of E6-B pages fill the page-information FIFO and then every slot. The
+  // store's state after each batch and the HAS_INFO reads come from the model.
+  task automatic has_full_test();
+    int          first_pkt;
+    int          packets;
+    int          first_msg;
+    int          messages;
+    int          next_pkt;
+    int          next_info;
+    logic [31:0] state_mem [64];
+    int          batch_pages [8];
+    int          batch_reads [8];
+    logic [31:0] batch_free [8];
+    bit          batch_store [8];
+
+    batch_pages = '{9, 6, 6, 6, 6, 3, 2, 1};
+    batch_reads = '{8, 6, 6, 6, 6, 0, 2, 0};
+    batch_free  = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0008_0020, 32'h0000_0001};
+    batch_store = '{1, 1, 1, 1, 1, 1, 1, 0};
+    for (int i = 0; i < 64; i++) state_mem[i] = ITEM_END;
+    for (int i = 0; i < 1024; i++) info_mem[i] = ITEM_END;
+    load_case("has_full", 1, first_pkt, packets, first_msg, messages);
+    $readmemh("tests/cases/has_full.state", state_mem);
+    $readmemh("tests/cases/has_full.info", info_mem);
+    write_reg(IRQ_ENABLE, (32'h1 << HAS_PAGE) | (32'h1 << HAS_DROP));
+    next_pkt = first_pkt;
+    next_info = 0;
+
+    for (int b = 0; b < 8; b++) begin
+      logic [31:0] used;
+      logic [31:0] drops;
+      logic [31:0] entries;
+      logic [31:0] events;
+      used = state_mem[4 * b];
+      drops = state_mem[4 * b + 1];
+      entries = state_mem[4 * b + 2];
+      events = state_mem[4 * b + 3];
+      if (batch_free[b] != 32'h0) write_reg(HAS_FREE, batch_free[b]);
+      write_reg(CTRL, batch_store[b] ? 32'h3 : 32'h1);
+      for (int i = 0; i < batch_pages[b] && next_pkt < first_pkt + packets; i++) begin
+        send_packet(next_pkt, 0.0);
+        next_pkt++;
+      end
+      drain($sformatf("has_full batch %0d", b), 2.0e6);
+      read_expect(HAS_USED, used, '1);
+      read_expect(HAS_DROPS, drops, '1);
+      read_expect(STATUS, entries << 8, 32'h0F1F);
+      read_expect(IRQ_STATUS, events, 32'h1F);
+      expect_irq(events != 32'h0, 0, $sformatf("after has_full batch %0d", b));
+      if (events != 32'h0) begin
+        write_reg(IRQ_STATUS, events);
+        expect_irq(1'b0, 3, $sformatf("after clearing the events of has_full batch %0d", b));
+      end
+      for (int i = 0; i < batch_reads[b]; i++) begin
+        read_expect(HAS_INFO, info_mem[next_info], '1);
+        next_info++;
+      end
+      read_expect(STATUS, (entries - 32'(batch_reads[b])) << 8, 32'h0F00);
+    end
+    checks++;
+    if (next_pkt != first_pkt + packets || info_mem[next_info] != ITEM_END || state_mem[32] != ITEM_END)
+      fail($sformatf("has_full: %0d of %0d packets sent, case files do not match the batches", next_pkt - first_pkt, packets));
+
+    write_reg(CTRL, 32'h3);
+    write_reg(HAS_FREE, 32'hFFFF_FFFF);
+    read_expect(HAS_USED, 32'h0, '1);
+    read_expect(HAS_INFO, 32'h0, '1);
+    read_expect(IRQ_STATUS, 32'h0, 32'h1F);
+  endtask
+
   task automatic has_test();
     int          first_gf;
     int          gf_messages;
@@ -150,6 +221,65 @@
     read_expect(IRQ_STATUS, 32'h0, 32'h1F);
     wait_core(600);
     expect_quiet_status();
+
+    // FULL STORE AND FULL FIFO
+    has_full_test();
+    expect_quiet_status();
+  endtask
+
+  // LDPC DECODE TIME
+  // The codewords of a case are sent one at a time to an idle decoder with the sink
+  // always ready. The time from a last beat to the message's last word is then the
+  // codeword's decode cycles from the schedule plus a part that depends on the rate
+  // alone, so codewords of one rate must agree after the schedule is taken off,
+  // within the cycle that the symbol clock crossing adds or takes.
+  logic [31:0] decode_cycles [40];
+  bit          decode_cycles_read = 0;
+  int          paced_reference [3] = '{-1, -1, -1};
+
+  task automatic paced_leo_pass(input string name);
+    int first_pkt;
+    int packets;
+    int first_msg;
+    int messages;
+    if (!decode_cycles_read) begin
+      for (int i = 0; i < 40; i++) decode_cycles[i] = ITEM_END;
+      $readmemh("tests/cases/ldpc.cyc", decode_cycles);
+      decode_cycles_read = 1;
+    end
+    load_case(name, 1, first_pkt, packets, first_msg, messages);
+    ready_mode = 0;
+    gap_percent = 0;
+    ldpc_latency.delete();
+    ldpc_header.delete();
+    for (int p = first_pkt; p < first_pkt + packets; p++) begin
+      send_packet(p, 0.0);
+      drain($sformatf("%s paced", name), 1.0e6, 100);
+    end
+    checks++;
+    if (ldpc_latency.size() != packets) fail($sformatf("%s paced: %0d LDPC messages timed, %0d sent", name, ldpc_latency.size(), packets));
+    foreach (ldpc_latency[k]) begin
+      int channel;
+      int rate;
+      int iterations;
+      int offset;
+      channel = int'(ldpc_header[k][31:26]);
+      rate = int'((RATE_TABLE >> (2 * (channel % 16))) & 32'h3);
+      iterations = int'(ldpc_header[k][19:16]);
+      checks++;
+      if (rate > 2 || iterations < 1 || iterations > 10 || decode_cycles[10 * rate + iterations - 1] == ITEM_END) begin
+        fail($sformatf("%s paced: header %h has no decode cycle figure", name, ldpc_header[k]));
+        continue;
+      end
+      offset = ldpc_latency[k] - int'(decode_cycles[10 * rate + iterations - 1]);
+      $display("NOTE %s paced codeword %0d: rate code %0d, %0d iterations, %0d cycles, %0d besides the %0d decode cycles",
+               name, k, rate, iterations, ldpc_latency[k], offset, decode_cycles[10 * rate + iterations - 1]);
+      if (paced_reference[rate] < 0) paced_reference[rate] = offset;
+      checks++;
+      if (offset > paced_reference[rate] + 1 || offset < paced_reference[rate] - 1)
+        fail($sformatf("%s paced codeword %0d (%0d iterations) took %0d cycles besides its decode cycles, another of rate code %0d took %0d",
+                       name, k, iterations, offset, rate, paced_reference[rate]));
+    end
   endtask
 
   // WORKLOAD TEST
