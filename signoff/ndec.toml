@@ -2,6 +2,10 @@ include = "signoff/ndec.limits.toml"
 design = "design.json"
 patience = 4
 
+# ctl_clk comes from core_clk's root and its edges fall on every second core_clk
+# edge, so paths between the two are timed as synchronous paths.
+related_clocks = [["core_clk", "ctl_clk"]]
+
 [files]
 synth = "build/ndec/synth/ndec.v"
 odb = "build/ndec/final/ndec.odb"
@@ -54,8 +58,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ctl_bresp[0]", "ctl_rresp[0]"]
+reason = "the control port answers only OKAY or SLVERR, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_awaddr[0]", "ctl_awaddr[1]", "ctl_araddr[0]", "ctl_araddr[1]"]
+reason = "only full-word accesses are defined, so address bits 1:0 are ignored"
+
+# CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "ctl_rst_n", "sym_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous and are sampled by two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sym_in.write_pointer_gray", "u_sym_in.read_pointer_gray", "u_sym_in.write_pointer[4]",
+  "u_sym_in.read_pointer[4]"]
+reason = "Gray-coded FIFO pointers through two-flop synchronizers. The top Gray bit equals the binary pointer's top bit, so synthesis keeps only that flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sym_in.sym_alive", "u_sym_in.core_alive"]
+reason = "each FIFO half tells the other through a two-flop synchronizer that it has left reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sym_in.memory"]
+reason = "FIFO words are read on core_clk only once the synchronized write pointer shows them written"
