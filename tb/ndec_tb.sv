@@ -605,7 +605,9 @@ module ndec_tb;
           rx_count = 0;
         end
       end
-      msg_tready = next_ready();
+      // msg_tready is held low until the start-up reset is over. Before the synchronizer acts,
+      // the output can show a word from its power-up state, and no transfer is defined then.
+      msg_tready = next_ready() && checks_on;
       #(LOOK);
       if (checks_on && $isunknown(msg_tvalid)) fail("msg_tvalid is unknown");
       if (!core_rst_n && $realtime >= core_assert_t + 3.0 * core_period + DRIVE && msg_tvalid !== 1'b0)
