@@ -5,7 +5,7 @@ BACKEND_OPENROAD = openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exi
 FINAL_VIEWS = $(BUILD)/final/ndec.odb $(BUILD)/final/ndec.def $(BUILD)/final/ndec.v $(BUILD)/final/ndec.gds \
   $(BUILD)/final/ndec_ss_100C_1v60.spef $(BUILD)/final/ndec_tt_025C_1v80.spef $(BUILD)/final/ndec_ff_n40C_1v95.spef
 
-.PHONY: cts route final
+.PHONY: cts route eco final
 
 cts: place
 	@$(STAGE) cts --dir $(BUILD)/cts \
@@ -25,11 +25,20 @@ route: cts
 	    REPORTS=$(BUILD)/route $(BACKEND_OPENROAD) flow/route.tcl
 	@grep "^route:" $(BUILD)/route/log.txt
 
-final: route
+# Timing repair on extracted parasitics, with the changed nets routed again.
+eco: route
+	@$(STAGE) eco --dir $(BUILD)/eco \
+	  --inputs $(BUILD)/route/ndec.odb $(SETUP) $(SDC) flow/eco.tcl $(KIT_VIEWS) \
+	  --settings $(COMMON_SETTINGS) --outputs $(BUILD)/eco/ndec.odb \
+	  -- env THREADS=$(BACKEND_THREADS) IN_DB=$(BUILD)/route/ndec.odb OUT_DB=$(BUILD)/eco/ndec.odb SDC=$(SDC) \
+	    ECO_DIR=$(BUILD)/eco REPORTS=$(BUILD)/eco $(BACKEND_OPENROAD) flow/eco.tcl
+	@grep "^eco:" $(BUILD)/eco/log.txt
+
+final: eco
 	@$(STAGE) final --dir $(BUILD)/final \
-	  --inputs $(BUILD)/route/ndec.odb $(SETUP) flow/final.tcl $(KIT_VIEWS) \
+	  --inputs $(BUILD)/eco/ndec.odb $(SETUP) flow/final.tcl $(KIT_VIEWS) \
 	  --settings $(COMMON_SETTINGS) --outputs $(FINAL_VIEWS) \
-	  -- env THREADS=$(BACKEND_THREADS) IN_DB=$(BUILD)/route/ndec.odb FINAL_DIR=$(BUILD)/final \
+	  -- env THREADS=$(BACKEND_THREADS) IN_DB=$(BUILD)/eco/ndec.odb FINAL_DIR=$(BUILD)/final \
 	    $(BACKEND_OPENROAD) flow/final.tcl
 	@grep "^final:" $(BUILD)/final/log.txt
 

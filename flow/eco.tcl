@@ -1,0 +1,89 @@
+source flow/setup.tcl
+set eco $::env(ECO_DIR)
+
+# PARASITICS OF ONE CORNER
+# The script runs itself once for each extraction corner, because OpenRCX
+# takes one rules file a session.
+if {[info exists ::env(EXTRACT_CORNER)]} {
+  read_db $::env(IN_DB)
+  lassign $::env(EXTRACT_CORNER) corner rules
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  write_spef $eco/routed_$corner.spef
+  exit
+}
+
+foreach {corner rules} {ss max ff min} {
+  set ::env(EXTRACT_CORNER) [list $corner $rules]
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit [info script] >@ stdout 2>@ stderr
+}
+unset ::env(EXTRACT_CORNER)
+
+read_db $::env(IN_DB)
+apply_design_settings
+set ::clock_tree_built 1
+read_flow_constraints $::env(SDC)
+read_spef -corner ss $eco/routed_ss.spef
+read_spef -corner ff $eco/routed_ff.spef
+set block [ord::get_db_block]
+
+proc slack_line {stage} {
+  format "eco: %s, setup wns %.3f tns %.3f, hold wns %.3f tns %.3f ns" $stage \
+    [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e9 * [sta::worst_slack_cmd min]}] [expr {1e9 * [sta::total_negative_slack_cmd min]}]
+}
+puts [slack_line "extracted before repair"]
+
+# REPAIR
+# Cells that stay keep their place: they are locked around legalisation, so
+# only new and resized cells move.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -max_utilization 75
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isFixed]} { $inst setPlacementStatus LOCKED }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
+  }
+}
+
+# WIRES OF CHANGED NETS
+# Every net on a new, moved or resized cell loses its wire, so that the
+# router connects it afresh.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion.rpt
+puts "eco: [dict size $changed] nets rerouted"
+
+# ROUTE
+if {[dict size $changed]} {
+  detailed_route -output_drc $::env(REPORTS)/drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas -report_file $::env(REPORTS)/antennas.rpt]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    detailed_route -output_drc $::env(REPORTS)/drc.rpt -droute_end_iter 64 -verbose 1
+  }
+}
+global_connect
+write_db $::env(OUT_DB)
