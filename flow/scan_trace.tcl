@@ -1,10 +1,13 @@
 # SCAN TRACING
 # Shared by the stitching and by the target check.
 
+# Buffers, delay cells and inverters that a tree or repair may add.
+set ::buffer_masters {__(clk)?(buf|inv)_|__clkdlybuf4s[0-9]+_|__dlygate4sd[0-9]_|__dlymetal6s[0-9]s_}
+
 # Clock port that reaches a pin, through clock gates, buffers and inverters.
 proc clock_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 20} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} { return "" }
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     set driver ""
@@ -15,7 +18,7 @@ proc clock_port {iterm} {
     set master [[$driver getMaster] getName]
     if {[regexp {__(s?dlclkp)_} $master]} {
       set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
+    } elseif {[regexp $::buffer_masters $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
       return ""
@@ -55,7 +58,8 @@ proc net_loads {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp $::buffer_masters $master] && ![regexp {inv_} $master]} {
       set loads [concat $loads [net_loads [[$inst findITerm X] getNet]]]
     } else {
       lappend loads $iterm
