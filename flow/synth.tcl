@@ -36,6 +36,12 @@ hierarchy -check -top $top
 # GENERIC SYNTHESIS
 # Module boundaries are kept: equal registers of the LDPC lanes would merge
 # across a flat design, and every flop keeps its module in its name.
+# Memories are kept as words. synth would otherwise widen an array of
+# registers into one wide register and name its flops after that, so that
+# sign-off could no longer pair them with the RTL's elements.
+yosys proc
+opt
+memory -nowiden
 synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
