@@ -237,3 +237,8 @@ Approved cell list
 ------------------
 
 The restricted set-up is derived from the kit at build time. It excludes every cell with a _12 or _16 drive suffix (clock buffers and decap_12 included), the a2111, o2111, a41 and o41 families, the dlygate and dlymetal cells, and every stand-alone latch, found by the latch group in its Liberty rather than by name (this also catches lpflow_inputisolatch_1). Integrated clock gates (dlclkp, sdlclkp) have no latch group and stay. The tools get dont-use lists and run-time Liberty copies, and a check reads every netlist from synthesis through the last ECO and fails on any excluded cell.
+
+RTL freeze
+----------
+
+The RTL is frozen at b770820. The bench covers 99.1% of its lines and 98.9% of its branches, and the first pass to GDS found nothing in it to change. From here on, an RTL change needs a reason from a report, a review or a failing test, named in its commit message.

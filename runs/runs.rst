@@ -76,3 +76,53 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - not routed
      - 0.586 and the tree
      - cts-1.rst
+   * - logic-1
+     - 2af4a11
+     - logic checks on the placed database
+     -
+     -
+     -
+     -
+     -
+     -
+     - logic-1.rst
+   * - coverage-1, mutants-2
+     - 01633d0
+     - bench on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - coverage-1.rst, mutants-2.rst
+   * - route-1
+     - 236812b (synthesis, placement), 2af4a11 (tree, routing), 719e6d7 (ECO, final views)
+     - GDS
+     - +0.211 extracted (flow's SDC)
+     - 0
+     - +0.039 extracted
+     - 0
+     - 0 router violations
+     - 0.611
+     - route-1.rst
+   * - signoff-1
+     - 719e6d7 views, e0a2e48 bench
+     - whole sign-off
+     - slack PASS
+     - 0
+     - slack PASS
+     - 0
+     - see record
+     - 0.611
+     - signoff-1.rst
+   * - ci-4
+     - 0d7810f
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     - 0.487
+     - ci-4.rst
