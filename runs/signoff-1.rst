@@ -86,7 +86,7 @@ Own checks
 Causes and next steps
 ---------------------
 
-The slew and capacitance misses sit on nets that carry antenna diodes. The diodes of the post-route antenna rounds came after the last repair_design, and the ECO stage repairs only timing. The ECO stage should also run repair_design on the extracted database.
+The slew and capacitance misses sit on nets that carry antenna diodes. The diodes of the post-route antenna rounds came after the last repair_design, and the ECO stage repairs only timing. The ECO stage should also run repair_design on the extracted database. A trial of that on a copy of route-1, outside make and not committed, found 297 slew and 45 capacitance misses in the flow's view (10% margin), resized 260 cells and added 55 buffers on 114 nets. Its detailed route then stopped with DRT-0206 (checkConnectivity) on u_out/_1791_. The stage destroys the wires of nets on new, moved or resized cells only, and so misses a net whose pins changed when repair removed a buffer. It must compare each net's pins before and after repair. This weakness is in the committed flow/eco.tcl too, where route-1 needed no change.
 
 The clock pins over 150 ps at tt are leaves of up to 20 sinks, several of them clkbuf_8 leaves that fix the polarity, and the ends of the gated spines. The latency miss is structural: the farthest sinks are ten to eleven stages from the pin at 0.35 to 0.45 ns a stage at ss, and balancing pads the early taps up to that. The latest flops after extraction were in the deinterleaver, at the west end, behind pads that placement parasitics had sized. A tree with fewer, longer stages is needed, balanced on global-route or extracted parasitics.
 
