@@ -39,7 +39,7 @@ floorplan: synth
 	@$(STAGE) floorplan --dir $(BUILD)/floorplan \
 	  --inputs $(BUILD)/synth/ndec.v $(SETUP) flow/floorplan.tcl flow/pin_drivers.tcl flow/pins.tcl \
 	    flow/pdn.tcl $(KIT_VIEWS) \
-	  --settings $(COMMON_SETTINGS) "$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_GAP)" \
+	  --settings $(COMMON_SETTINGS) "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_GAP)" \
 	    "$(MACRO_CHANNEL) $(MACRO_HALO) $(SRAM_GRID) $(SRAM_GRID_OFFSET) $(PIN_LAYER) $(STRAP_PITCH)" \
 	    "$(STRAP_WIDTH)" \
 	  --outputs $(BUILD)/floorplan/ndec.odb \
@@ -98,7 +98,7 @@ DAMAGE = $(OPENROAD) tests/faults/damage_layout.tcl
 check-faults: global_place
 	@mkdir -p $(FAULTS)
 	$(EXPECT_FAIL) "lpflow_inputisolatch_1" -- python3 scripts/check_cells tests/faults/excluded_cells.v
-	env NETLIST=$(BUILD)/synth/ndec.v OUT_DB=$(FAULTS)/floorplan.odb CORE_UTILIZATION=0.50 \
+	env NETLIST=$(BUILD)/synth/ndec.v OUT_DB=$(FAULTS)/floorplan.odb CORE_WIDTH=2760.00 \
 	  $(OPENROAD) flow/floorplan.tcl > $(FAULTS)/floorplan.log
 	$(EXPECT_FAIL) "FAIL utilization" -- env DB=$(FAULTS)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	for fault in macro_orientation pin_side chain_domain met5_signal unconnected_supply; do \

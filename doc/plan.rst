@@ -3,7 +3,7 @@ NDEC plan
 
 NDEC is the navigation-message decoder of the GNSS receiver SoC. It takes soft symbols from the tracking engine, deinterleaves them, decodes Galileo I/NAV, F/NAV and E6-B pages with a Viterbi decoder and LEO codewords with a layered min-sum LDPC decoder, checks CRC-24Q on every page, reassembles HAS messages with a GF(256) engine, and sends decoded words to the position engine. It is built in sky130hd on the approved cell list, at 80 MHz on ``core_clk`` at ss, 1.60 V, 100 C. The ports and registers are specified in the interface document; this document gives the decoding rules, the structure and the physical plan. The Python model in model/ implements the decoding rules bit for bit, and where this text and the model disagree the text is corrected.
 
-The block is one flat level of about 36,000 placed cells and ten SRAM macros.
+The block is one flat level of ten SRAM macros and 66,000 to 69,000 placed cells. The first estimate was about 36,000. Synthesis gives 1.86 times that count, because the delay-oriented mapping that the LDPC lanes need at ss splits wide gates into many small cells (runs/synth-1.rst), and the scan flops, clock tree and repair buffers come on top. The design is neither padded nor cut to meet the estimate, and the count stays well inside the size limit.
 
 Data flow
 ---------
@@ -204,7 +204,7 @@ Each decoder and the GF engine clock their datapath registers through an ``ndec_
 Floorplan
 ---------
 
-The die is 1.6:1, sized so that the synthesized cells and the macros fill 46% of the core at the floorplan. The macros take 2.01 mm2 (eight 479.78 x 397.5 um macros, DEINT and HAS). With the measured synthesized cell area A, the core area is ``(A + 2.01 mm2) / 0.46`` and its height the square root of that over 1.6. The flow computes the outline from the synthesis report, and the figures of each run are in runs/.
+The die is 1.6:1, sized once at RTL freeze so that the synthesized cells and the macros fill 46% of the core. The macros take 2.01 mm2 (eight 479.78 x 397.5 um macros, DEINT and HAS). The synthesis of the frozen RTL before register arrays were kept as words gave 0.489 mm2 of cells (runs/synth-1.rst), so the core area is (0.489 + 2.0135) / 0.46 = 5.440 mm2 and its height the square root of that over 1.6, rounded to rows. That gives a core of 2950.44 x 1844.16 um (6414 sites by 678 rows) and, with the 10 um margin rounded to sites and rows, a die of 2970.68 x 1865.92 um (5.543 mm2). These numbers are fixed in the flow settings, so a later synthesis change moves neither the outline nor the macros and pins. The synthesis that keeps register arrays as words has 0.4867 mm2 of cells, which fills 45.95% of that core. With the pin drivers that the floorplan adds it is 46.01%, the starting utilization that scripts/check_floorplan.tcl reports against the fixed outline.
 
 - North row, 50 um from the north core edge, orientation FS so that dout1 and clk1 face south: SURV, APP0, APP1, CHK0, 60 um apart.
 - South row, 50 um from the south core edge, orientation N so that dout1 and clk1 face north: CHK1, APP2, APP3, CHK2, under the north row.
@@ -218,7 +218,17 @@ Only orientations N, FS, FN and S are used, because the macros' supply pins are 
 Clocks
 ------
 
-The latency from each clock pin to any flop or macro clock pin is at most 3.5 ns with skew within 0.6 ns, and the largest clock cell allowed is clkbuf_8. The ``core_clk`` pin is on the west edge at the core's mid-line. A spine runs west to east along the mid-line, repeated about every 500 um by clkbuf_8, and ribs go north and south to the macro rows and the twenty macro clock pins. Budget at ss: about 0.7 ns for each mm of spine and rib, 0.5 ns for a clock gate and 0.5 ns for the leaf level, so a flop 3.0 mm of tree path away sees about 3.1 ns and a macro pin 3.2 mm away about 2.7 ns. The ``ctl_clk`` tree is balanced to ``core_clk``'s mean latency, because ctl and core paths are timed together. The ``sym_clk`` tree is local to the input stage.
+The latency from each clock pin to any flop or macro clock pin is at most 3.5 ns at every corner, with skew within 0.6 ns and a clock-pin slew of at most 150 ps at tt. clkbuf_8 is the largest clock cell allowed, and the port's own driver is a buf_2. The trees are built by script (flow/cts.tcl), because the stock tree builder stacks three to five clkbuf_8 levels below a gate.
+
+We budget from the kit's ss tables. A clkinv_8 takes 0.10 ns plus 1.15 ns for each pF it drives, its transition is about 1.7 ns per pF, and its input is 20.4 fF. A clkbuf_8 takes 0.29 ns plus 1.8 ns a pF, with a 3.9 fF input, so it is slower than an inverter at every load and serves only where a leaf must not invert. Each 0.1 ns of input transition above 0.05 ns adds about 0.045 ns. Placement-time wire is 0.215 fF/um (met3), and the extracted trunk comes out about a tenth faster. A stage of 540 um of trunk with three or four inverter inputs therefore costs 0.40 to 0.45 ns, about 0.75 ns a mm, and longer stages gain little because the wire's share grows with them. The sdlclkp_4 gate costs 0.5 ns and the clkinv_8 behind it another 0.35 ns.
+
+- ``core_clk``: the pin is on the west edge at the mid-line. A clkinv_8 root beside it feeds a west node and a spine of clkinv_8 along the mid-line, one at each gap column of the macro rows (about 540 um apart). Each spine node drives the next one and an up and a down inverter beside it, which keep the rib wires off the spine. The ribs reach a node in the band in front of each macro row and one in the outer channel, for the macros' write-side clock pins.
+- Clock gates: each gate sits at the gap column nearest the middle of its registers, fed by the spine node one column west, and only at columns where that node gives the upright clock. A gated spine of clkinv_8 runs east and west from the gate along its row to the ends of its registers.
+- Local trees: the sinks of a node are cut into leaf groups of 16 behind a clkinv_8, or of 10 behind a clkbuf_8 where the leaf must not invert, which keeps the clock-pin slew near 100 ps at tt. Leaf drivers are grouped by six (by ten above clkbuf_8 leaves, whose inputs are light) until a node drives at most eight taps.
+- Balance: delay cells in front of early taps bring each tap to 0.3 ns before the latest tap. Pads keep their delay once extracted while trunk paths lose some, so lining every tap up with the latest one made the padded taps the latest sinks.
+- ``ctl_clk`` is balanced to ``core_clk``'s mean latency, because ctl and core paths are timed together. ``sym_clk`` is local to the input stage.
+
+The binding paths at ss are the far ends of the gated trees, about 2.2 mm of tree from the pin: the root with the port's buf_2 takes 0.66 ns, two or three spine or gated-spine stages 0.8 to 1.2 ns, the gate 0.85 ns and the local tree 0.9 to 1.2 ns, so 3.2 to 3.9 ns with placement parasitics and about 0.35 ns less once extracted. The east end of the LDPC lanes and the Viterbi page buffer are these paths.
 
 Power
 -----

@@ -30,12 +30,16 @@ if {[lsort $macros] ne $planned} {
 }
 
 # OUTLINE
-# Width to height 1.6, with the synthesized cells and the macros filling 46%.
+# Fixed at RTL freeze (plan, "Floorplan"), so that a later synthesis moves no
+# macro or pin. The report gives the starting utilization against it.
 set site_width 0.46
 set row_height 2.72
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "core $core_width x $core_height um is not a whole number of sites and rows"
+}
 set margin_x [expr {$site_width * ceil($::env(CORE_MARGIN) / $site_width)}]
 set margin_y [expr {$row_height * ceil($::env(CORE_MARGIN) / $row_height)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -43,8 +47,8 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f um2, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {$die_width * $die_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34

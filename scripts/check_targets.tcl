@@ -6,7 +6,7 @@ proc fail {message} {
 }
 
 # FLOW SETTINGS
-foreach {name target} {CORE_UTILIZATION 0.46 CORE_ASPECT 1.6 MACRO_GAP 60 MIN_ROUTING_LAYER met1
+foreach {name target} {CORE_WIDTH 2950.44 CORE_HEIGHT 1844.16 MACRO_GAP 60 MIN_ROUTING_LAYER met1
     MAX_ROUTING_LAYER met4 STRAP_PITCH 27.2 STRAP_WIDTH 1.6 SCAN_CORE_CHAINS 8} {
   if {![info exists ::env($name)] || $::env($name) ne $target} {
     fail "setting $name is [expr {[info exists ::env($name)] ? $::env($name) : "unset"}], target $target"

@@ -82,3 +82,12 @@ sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 [[goal]]
 figure = "bench_ldpc_r12_cycles"
 max = 2000
+
+# OUTLINE
+# Fixed at RTL freeze: 1.6:1 with the frozen design's synthesized cells and the
+# ten macros filling 46% of the core (2950.44 x 1844.16 um core, 5.543 mm2 die).
+
+[[goal]]
+figure = "die_area_um2"
+min = 5500000
+max = 5560000
