@@ -1,7 +1,7 @@
 NDEC design review
 ==================
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix that is now in the plan, and the test or run that covers it. A second reading of the plan added rows 14 to 16. Covers that come with a later stage say so.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix that is now in the plan, and the test or run that covers it. A second reading of the plan added rows 14 to 16, and a reading of the redesigned clock tree, with a trial build on the placed design, added rows 17 to 24. Covers that come with a later stage say so.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,43 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - A ``HAS_FREE`` write during a run is held and takes effect when the run ends.
      - Run has (a free written during a run, with a page stored during the run).
+   * - 17
+     - The farthest gated LDPC sink, at the east end of the middle band: port and root 0.46 ns, spine 0.69 ns, gate 0.55 ns, its inverter 0.20 ns, two gated-spine nodes 0.86 ns, tap 0.59 ns and two local levels 0.77 ns, so 4.07 to 4.15 ns at ss with placement parasitics.
+     - high
+     - Each node's tap count and leaf cell are chosen from the table model as the tree with the earliest latest sink, counting the node's own load. The trunk keeps the minimum width at double spacing. The plan's budget states that 3.5 ns does not close with this cell set.
+     - scripts/check_clock on the extracted layout at every corner and mode; the miss stands in signoff/pending with its figure.
+   * - 18
+     - Balancing lines every tap up with the latest one, so the latest tap sets the latency of all, and taps with a wide window overshoot behind their pads (4.287 ns behind a clkbuf_2 in the trial).
+     - high
+     - The latest sink of each tap, not its window middle, is lined up, with a target 0.1 ns before the latest sink.
+     - The clock-tree stage's windows before and after balancing; scripts/check_clock.
+   * - 19
+     - ``ctl_clk`` takes 1.7 ns of its own and is padded to ``core_clk``'s mean, 4.05 ns in the trial, so it misses 3.5 ns whenever ``core_clk``'s mean does.
+     - high
+     - None beyond row 17. ctl and core paths are timed together, so ``ctl_clk`` follows ``core_clk``'s mean.
+     - scripts/check_clock; listed with ``core_clk`` in signoff/pending while it misses.
+   * - 20
+     - A clkbuf_8 leaf in the Viterbi page buffer drove eight page flops and two flops 994 um away in the north channel, at 0.339 ns of slew at tt, because leaves were grouped by count only.
+     - high
+     - Leaf groups wider than 250 um (half-perimeter) are halved until they fit.
+     - The sign-off clocks check (clock-pin slew at tt) and scripts/check_clock.
+   * - 21
+     - At tt a clkbuf_8 leaf of 20 sinks passes 150 ps only up to about 200 um of wire, which matches the 766 pins over the limit on route-1.
+     - medium
+     - Leaves of at most 16 sinks behind a clkinv_8 and 10 behind a clkbuf_8, within 250 um: 0.10 to 0.135 ns from the tables.
+     - The sign-off clocks check at tt.
+   * - 22
+     - DEINT's write clock pin in the south-west corner hangs on a two-sink leaf at x = 545 um that spans 594 um, at 0.178 ns of slew at tt.
+     - medium
+     - The 250 um leaf span of row 20 splits it.
+     - The sign-off clocks check at tt.
+   * - 23
+     - A balance target 0.3 ns before the latest tap gave 0.35 to 0.47 ns of skew with placement parasitics, and route-1's skew grew from 0.32 to 0.49 ns once extracted, close to the 0.6 ns limit.
+     - medium
+     - The target is 0.1 ns before the latest sink.
+     - scripts/check_clock at every corner; sign-off hold slack at ff and scripts/check_hold_share.
+   * - 24
+     - If no leaf cell gives a node's sinks the upright clock, the tap builder built nothing and left the sinks on the port's net without a message.
+     - low
+     - The clock-tree stage stops with an error naming the node.
+     - The clock-tree stage's log in each run.

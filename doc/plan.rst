@@ -220,15 +220,15 @@ Clocks
 
 The latency from each clock pin to any flop or macro clock pin is at most 3.5 ns at every corner, with skew within 0.6 ns and a clock-pin slew of at most 150 ps at tt. clkbuf_8 is the largest clock cell allowed, and the port's own driver is a buf_2. The trees are built by script (flow/cts.tcl), because the stock tree builder stacks three to five clkbuf_8 levels below a gate.
 
-We budget from the kit's ss tables. A clkinv_8 takes 0.10 ns plus 1.15 ns for each pF it drives, its transition is about 1.7 ns per pF, and its input is 20.4 fF. A clkbuf_8 takes 0.29 ns plus 1.8 ns a pF, with a 3.9 fF input, so it is slower than an inverter at every load and serves only where a leaf must not invert. Each 0.1 ns of input transition above 0.05 ns adds about 0.045 ns. Placement-time wire is 0.215 fF/um (met3), and the extracted trunk comes out about a tenth faster. A stage of 540 um of trunk with three or four inverter inputs therefore costs 0.40 to 0.45 ns, about 0.75 ns a mm, and longer stages gain little because the wire's share grows with them. The sdlclkp_4 gate costs 0.5 ns and the clkinv_8 behind it another 0.35 ns.
+We budget from the kit's ss tables. A clkinv_8 takes 0.10 ns plus 1.15 ns for each pF it drives, its transition is about 1.7 ns per pF, and its input is 20.4 fF. A clkbuf_8 takes 0.29 ns plus 1.8 ns a pF, with a 3.9 fF input, so it is slower than an inverter at every load and serves only where a leaf must not invert. Each 0.1 ns of input transition above 0.05 ns adds about 0.045 ns. Placement-time wire is 0.215 fF/um (met3). A stage of 540 um of trunk with three or four inverter inputs therefore costs 0.40 to 0.45 ns, about 0.75 ns a mm, and a stage twice as long saves only about 0.2 ns a mm, because the wire's share of the load grows with it. The sdlclkp_4 gate costs 0.5 ns and the clkinv_8 behind it another 0.35 ns. This is why the route-1 tree ran ten to eleven stages of 0.35 to 0.45 ns from the pin to its farthest sinks.
 
-- ``core_clk``: the pin is on the west edge at the mid-line. A clkinv_8 root beside it feeds a west node and a spine of clkinv_8 along the mid-line, one at each gap column of the macro rows (about 540 um apart). Each spine node drives the next one and an up and a down inverter beside it, which keep the rib wires off the spine. The ribs reach a node in the band in front of each macro row and one in the outer channel, for the macros' write-side clock pins.
-- Clock gates: each gate sits at the gap column nearest the middle of its registers, fed by the spine node one column west, and only at columns where that node gives the upright clock. A gated spine of clkinv_8 runs east and west from the gate along its row to the ends of its registers.
-- Local trees: the sinks of a node are cut into leaf groups of 16 behind a clkinv_8, or of 10 behind a clkbuf_8 where the leaf must not invert, which keeps the clock-pin slew near 100 ps at tt. Leaf drivers are grouped by six (by ten above clkbuf_8 leaves, whose inputs are light) until a node drives at most eight taps.
-- Balance: delay cells in front of early taps bring each tap to 0.3 ns before the latest tap. Pads keep their delay once extracted while trunk paths lose some, so lining every tap up with the latest one made the padded taps the latest sinks.
+- ``core_clk``: the pin is on the west edge at the mid-line. A clkinv_8 root beside it feeds a west node and a spine of clkinv_8 along the mid-line, one at each gap column of the macro rows (about 540 um apart). Each spine node drives the next one and an up and a down inverter beside it, which keep the rib wires off the spine. The ribs reach a node in the band in front of each macro row and one in the outer channel, for the macros' write-side clock pins. The trunk routes on met3 and met4 at double spacing and minimum width.
+- Clock gates: each gate sits at the first gap column at or east of its registers' west end, fed by the spine node one column west, and a gated spine of clkinv_8 runs east from it to the registers' east end. A gate nearer its registers' middle was tried and loaded the feeding spine node with about a millimetre of wire, which made the Viterbi page buffer later.
+- Local trees: the sinks of a node are cut into leaf groups of at most 16 behind a clkinv_8, or 10 behind a clkbuf_8 where the leaf must not invert, and a group wider than 250 um (half-perimeter) is halved. At tt this keeps the clock-pin slew near 100 to 135 ps. The leaf drivers are grouped again by six (by ten above clkbuf_8 leaves, whose inputs are light). How many taps a node drives, at most eight, and which leaf cell it uses, are chosen from the table model above as the tree whose latest sink is earliest, counting the node's own load.
+- Balance: delay cells in front of early taps bring the latest sink of each tap to 0.1 ns before the latest sink of all. Pads keep their delay once extracted while the trunk paths lose some, so on route-1 every sink later than 3.5 ns sat behind a pad.
 - ``ctl_clk`` is balanced to ``core_clk``'s mean latency, because ctl and core paths are timed together. ``sym_clk`` is local to the input stage.
 
-The binding paths at ss are the far ends of the gated trees, about 2.2 mm of tree from the pin: the root with the port's buf_2 takes 0.66 ns, two or three spine or gated-spine stages 0.8 to 1.2 ns, the gate 0.85 ns and the local tree 0.9 to 1.2 ns, so 3.2 to 3.9 ns with placement parasitics and about 0.35 ns less once extracted. The east end of the LDPC lanes and the Viterbi page buffer are these paths.
+The binding paths at ss are the far ends of the gated trees and the north-east band, about 2.2 mm of tree from the pin: the root with the port's buf_2 takes 0.66 ns, four spine or gated-spine stages 1.5 to 1.8 ns, the gate 0.5 ns and the local tree 1.1 to 1.4 ns. With placement parasitics that is 3.8 to 4.3 ns, and route-1 came out 0.25 to 0.6 ns earlier once extracted. The budget therefore does not close 3.5 ns with this cell set and floorplan: with clkinv_8 as the strongest clock cell, a trunk stage costs 0.6 to 0.75 ns a mm, and the farthest sinks need about 2.5 mm of trunk. The latency limit stays a listed miss until a structure with fewer stages, or a stronger allowed cell, is found.
 
 Power
 -----

@@ -1,7 +1,7 @@
 # TAP BALANCE
 # The trunk reaches the taps at different times. A tap whose sinks see the
 # clock early gets delay cells in front of it until the middle of its sink
-# window lines up with the target. Delay that every tap below a trunk node
+# window lines up with the target, or its latest sink where the caller asks. Delay that every tap below a trunk node
 # needs goes in front of that node instead, once. Figures are the late
 # rising arrivals at ss with placement parasitics.
 
@@ -32,6 +32,11 @@ proc tap_middle {tap} {
   global clock_taps
   lassign [net_window [lindex [dict get $clock_taps $tap] 0]] early late
   expr {($early + $late) / 2}
+}
+
+proc tap_late {tap} {
+  global clock_taps
+  lindex [net_window [lindex [dict get $clock_taps $tap] 0]] 1
 }
 
 # Delay cells in front of the cell that drives net, about delay ns in all,
@@ -67,7 +72,7 @@ proc node_depth {node} {
 # below it misses more than hoist ns. A pad's delay depends on what it drives,
 # so each round adds only a share of what is missing and the next round
 # measures again.
-proc balance_taps {taps target {hoist 0.3} {share 0.8}} {
+proc balance_taps {taps target {hoist 0.3} {share 0.8} {measure tap_middle}} {
   global clock_nodes clock_taps
   set below {}
   foreach tap $taps {
@@ -81,7 +86,7 @@ proc balance_taps {taps target {hoist 0.3} {share 0.8}} {
   for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set missing {}
-    foreach tap $taps { dict set missing $tap [expr {$target - [tap_middle $tap]}] }
+    foreach tap $taps { dict set missing $tap [expr {$target - [$measure $tap]}] }
     set padded 0
     foreach node $nodes {
       set least [tcl::mathfunc::min {*}[lmap tap [dict get $below $node] {dict get $missing $tap}]]

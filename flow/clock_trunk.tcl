@@ -6,8 +6,10 @@
 # upright clock, and balancing knows which taps lie below a node.
 set clock_nodes {}
 set clock_taps {}
-set leaf_size 20   ;# sinks of one leaf inverter
+set leaf_sizes {clkinv_8 16 clkbuf_8 10}   ;# sinks of one leaf driver, for 150 ps at tt
 set fanout 6       ;# inverters driven by one inverter above the leaves
+set leaf_fanout {clkinv_8 6 clkbuf_8 10}   ;# leaf drivers below one inverter
+set leaf_span 250  ;# half-perimeter of a leaf's sinks, um
 set tap_count 8    ;# taps driven by one trunk node, at most
 
 proc clock_master {cell} {
@@ -123,25 +125,124 @@ proc middle_of {points} {
 }
 
 # TAPS
-# The sinks of a trunk node are cut into leaf groups of at most leaf_size,
-# each behind a driver at its middle. The leaf drivers are grouped again by
-# at most fanout, level by level, until at most tap_count are left; these are
-# the node's taps, which the node drives itself. Upper levels are clkinv_8.
-# Where the count of inverting levels would leave the clock inverted at the
-# sinks, the leaves are clkbuf_8 instead: it costs about 0.15 ns more than an
-# inverter at ss, where one more level would cost 0.35 to 0.45 ns.
-proc grow_taps {node sinks {tap_count 8}} {
-  global clock_nodes clock_taps leaf_size fanout
-  lassign [dict get $clock_nodes $node] input inverted
+# The sinks of a trunk node are cut into leaf groups, each behind a driver at
+# its middle. The leaf drivers are grouped again, level by level, until at
+# most tap_count are left; these are the node's taps, which the node drives
+# itself. Upper levels are clkinv_8. The leaf cell must leave the clock
+# upright at the sinks: a clkinv_8 leaf takes 16 sinks, and a clkbuf_8 leaf,
+# whose output is weaker, only 10 to stay within 150 ps at tt. Where both
+# fit, the shallower tree wins, and the inverter at equal depth.
+proc tap_levels {sinks leaf tap_count} {
+  global leaf_sizes leaf_fanout fanout
   set level [list [lmap iterm $sinks {list {*}[pin_point $iterm] $iterm}]]
-  set size $leaf_size
+  set size [dict get $leaf_sizes $leaf]
   while {[llength [lindex $level end]] > $tap_count || [llength $level] == 1} {
     set groups [split_points [lindex $level end] $size]
+    if {[llength $level] == 1} { set groups [split_wide $groups] }
     lappend level [lmap group $groups {list {*}[middle_of $group] $group}]
-    set size $fanout
+    set size [expr {[llength $level] == 2 ? [dict get $leaf_fanout $leaf] : $fanout}]
   }
-  set depth [expr {[llength $level] - 1}]
-  set leaf [expr {($inverted + $depth) % 2 ? "clkbuf_8" : "clkinv_8"}]
+  return $level
+}
+
+# Leaf groups wider than leaf_span um (half-perimeter) are halved until they
+# fit, because a leaf's wire sets the clock-pin slew at tt.
+proc split_wide {groups} {
+  global leaf_span
+  set result {}
+  foreach group $groups {
+    set xs [lmap point $group {lindex $point 0}]
+    set ys [lmap point $group {lindex $point 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $leaf_span && [llength $group] > 1} {
+      set result [concat $result [split_wide [split_points $group 1 2]]]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
+# Stage delay and output transition at ss of a leaf or tree cell driving
+# load pF, from the kit's tables near the loads used here.
+proc stage_delay {cell load slew} {
+  set lift [expr {0.45 * max(0.0, $slew - 0.05)}]
+  if {$cell eq "clkbuf_8"} {
+    return [list [expr {0.29 + 1.8 * $load + $lift}] [expr {0.03 + 2.6 * $load}]]
+  }
+  list [expr {0.10 + 1.15 * $load + $lift}] [expr {0.03 + 1.7 * $load}]
+}
+
+proc span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Latest arrival below a driver at (x, y) of the given level, in ns after
+# its input, with placement-time wire of 0.215 fF/um.
+proc tree_delay {cell x y members level leaf slew} {
+  set inputs {clkinv_8 0.0204 clkbuf_8 0.0039}
+  if {$level == 1} {
+    set load [expr {0.002 * [llength $members]}]
+  } else {
+    set child [expr {$level == 2 ? $leaf : "clkinv_8"}]
+    set load [expr {[dict get $inputs $child] * [llength $members]}]
+  }
+  set load [expr {$load + 0.000215 * 1.1 * [span [concat [list [list $x $y]] $members]]}]
+  lassign [stage_delay $cell $load $slew] delay out
+  set latest 0.0
+  if {$level > 1} {
+    foreach member $members {
+      lassign $member member_x member_y below
+      set latest [expr {max($latest, [tree_delay $child $member_x $member_y $below [expr {$level - 1}] $leaf $out])}]
+    }
+  }
+  expr {$delay + $latest}
+}
+
+# The node's own stage counts too: its trunk children and the taps load it.
+# Of the tap counts and leaf cells that leave the clock upright, the one with
+# the earliest latest sink is built, so that a node spread over a wide
+# region gets an extra level rather than one slow net.
+proc grow_taps {node sinks {tap_count 8}} {
+  global clock_nodes clock_taps
+  lassign [dict get $clock_nodes $node] input inverted node_x node_y
+  set trunk_points {}
+  set trunk_load 0.0
+  foreach iterm [$input getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend trunk_points [pin_point $iterm]
+    set trunk_load [expr {$trunk_load + 0.0204}]
+  }
+  set best ""
+  foreach count [lsort -integer -unique [list $tap_count 6 4 3 2 1]] {
+    if {$count > $tap_count} continue
+    foreach leaf {clkinv_8 clkbuf_8} {
+      set level [tap_levels $sinks $leaf $count]
+      set depth [expr {[llength $level] - 1}]
+      if {($inverted + $depth - ($leaf eq "clkbuf_8")) % 2} continue
+      set taps [lindex $level end]
+      set points [concat [list [list $node_x $node_y]] $trunk_points [lmap tap $taps {lrange $tap 0 1}]]
+      set load [expr {$trunk_load + 0.000215 * 1.1 * [span $points] +
+                      [llength $taps] * ($depth == 1 && $leaf eq "clkbuf_8" ? 0.0039 : 0.0204)}]
+      lassign [stage_delay clkinv_8 $load 0.3] delay out
+      set latest 0.0
+      foreach tap $taps {
+        lassign $tap x y members
+        set cell [expr {$depth == 1 ? $leaf : "clkinv_8"}]
+        set latest [expr {max($latest, [tree_delay $cell $x $y $members $depth $leaf $out])}]
+      }
+      set arrival [expr {$delay + $latest}]
+      if {$best eq "" || $arrival < [lindex $best 0] - 0.01} { set best [list $arrival $depth $leaf $level $count] }
+    }
+  }
+  if {$best eq ""} { error "no leaf cell gives $node's sinks the upright clock" }
+  lassign $best arrival depth leaf level count
+  puts [format "cts: %s drives %d taps, %d levels, %s leaves, %.2f ns to its latest sink" $node \
+    [llength [lindex $level end]] $depth $leaf $arrival]
   set index 1
   foreach tap [lindex $level end] {
     lassign $tap x y members

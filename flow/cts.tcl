@@ -144,7 +144,9 @@ lappend tapped core_clk_east_north core_clk_east_south
 # spine node one column west, so that it covers a span of the die as a spine
 # node would. Gates at the first column take it from the west node. A gated
 # spine of clkinv_8 continues east from each gate along its row to the
-# registers' east end.
+# registers' east end. A gate placed nearer its registers' middle sends the
+# western registers on a round trip and loads the spine node that feeds it
+# with a long wire: that trial put the Viterbi page buffer 0.7 ns later.
 set gates {}
 foreach iterm [$core_net getITerms] {
   if {[regexp {__s?dlclkp_} [[[$iterm getInst] getMaster] getName]]} { lappend gates [$iterm getInst] }
@@ -213,8 +215,10 @@ set ctl_taps [lsearch -all -inline [dict keys $clock_taps] ctl_clk_*]
 set sym_taps [lsearch -all -inline [dict keys $clock_taps] sym_clk_*]
 
 # TRUNK WIRES
-# Spine, ribs and gated spines route on met3 and met4 at double width and spacing.
-create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+# Spine, ribs and gated spines route on met3 and met4 at double spacing. They
+# keep the minimum width, because at these lengths the driver, not the wire,
+# sets the resistance, and a wider wire only adds capacitance.
+create_ndr -name clock_trunk -width {met3 0.3 met4 0.3} -spacing {met3 0.6 met4 0.6}
 dict for {name node} $clock_nodes {
   if {[lindex $node 4] eq ""} continue
   assign_ndr -ndr clock_trunk -net [[lindex $node 0] getName]
@@ -226,12 +230,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE
-# core_clk taps are lined up with the latest one, ctl_clk with core_clk's
-# mean latency and sym_clk with its own latest tap.
+# The latest sink of each core_clk tap is lined up with a target 0.1 ns before
+# the latest sink of all, ctl_clk with core_clk's mean latency and sym_clk
+# with its own latest tap. Lining up window middles let taps with wide
+# windows overshoot, and on the first routed tree every sink later than
+# 3.5 ns sat behind a pad: once extracted, the long trunk paths lose about a
+# tenth of their delay while a pad gains up to 0.1 ns. A target 0.3 ns early
+# gave 0.47 ns of skew before extraction, too close to the limit.
 puts "cts: windows before balancing"
 report_taps [dict keys $clock_taps]
-set target [tcl::mathfunc::max {*}[lmap tap $core_taps {tap_middle $tap}]]
-balance_taps $core_taps $target
+set target [expr {[tcl::mathfunc::max {*}[lmap tap $core_taps {tap_late $tap}]] - 0.1}]
+balance_taps $core_taps $target 0.3 0.8 tap_late
 
 set sinks {}
 foreach tap $core_taps { set sinks [concat $sinks [clock_sinks [lindex [dict get $clock_taps $tap] 0]]] }
