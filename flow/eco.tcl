@@ -37,13 +37,30 @@ puts [slack_line "extracted before repair"]
 # REPAIR
 # Cells that stay keep their place: they are locked around legalisation, so
 # only new and resized cells move.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {$iterm getName /}]
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -max_utilization 75
+
+# The antenna diodes of the routing stage load their nets after its last
+# electrical repair, so slew and capacitance are repaired here too. The
+# routing stage's guides miss the diodes' pins, so the resizer refuses the
+# extracted wires of those nets (RSZ-0074); it repairs on placement
+# estimates instead, with margins that cover the extracted wire, about 1.25
+# times the estimate on the first routed layout.
+estimate_parasitics -placement
+repair_design -slew_margin 25 -cap_margin 20
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && ![$inst isFixed]} { $inst setPlacementStatus LOCKED }
 }
@@ -56,9 +73,17 @@ foreach inst [$block getInsts] {
 }
 
 # WIRES OF CHANGED NETS
-# Every net on a new, moved or resized cell loses its wire, so that the
-# router connects it afresh.
+# Every net whose pins changed, or that is on a new, moved or resized cell,
+# loses its wire, so that the router connects it afresh. Comparing pins also
+# catches a net that kept its cells but lost a removed buffer.
 set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {

@@ -42,8 +42,11 @@ buffer_ports
 source flow/fanout.tcl
 
 # ELECTRICAL REPAIR
+# Long nets get buffers now, so that few need antenna diodes later. The
+# margins cover the extracted wire, which comes out about 1.25 times the
+# placement estimate on the first routed layout.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length 600 -slew_margin 25 -cap_margin 20
 
 # TIMING REPAIR
 # Setup only: hold is repaired after the clock tree.

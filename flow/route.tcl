@@ -37,13 +37,17 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # ELECTRICAL REPAIR
-# The diodes load their nets: without this, 1,151 pins were over their slew
-# or capacitance limit, up to 2.4 ns against 1.5 in the Viterbi page buffer.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
+# The diodes load their nets, and each incremental route after a repair
+# lengthens some nets again: on the first routed layout 67 pins were over
+# their limit after the only pass, all on weak drivers of long select nets.
+# A second pass repairs what the first one's routing left.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 25 -cap_margin 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
+}
 
 global_connect
 estimate_parasitics -global_routing
