@@ -1,15 +1,18 @@
 # SRAM PIN DRIVERS
-# Each addr0, addr1 and wmask0 pin has a 0.04 ns slew limit that only a
-# clkinv_8 with a sharp input and a few um of wire meets. Each bit of an
-# ndec_pin_driver gets three fixed cells, each in the free row spot nearest
-# the pin of the next: the clkinv_8 (u_last) in front of the macro pin, the
-# first inverter (u_first) beside it, and a buffer ahead of u_first that
-# hides the slew of the long net from the source register. Only u_last and
-# the nets behind the buffer are dont_touch: the resizer stops with an error
-# on a net whose loads it may not buffer.
+# Each addr0, addr1 and wmask0 pin has a 0.04 ns slew limit, measured 10-90%
+# in the macros' Liberty. The timer scales a 20-80% cell slew by 4/3 at the
+# pin, so the clkinv_8 (u_last) must switch in 0.030 ns of its own measure.
+# The tables at ss allow that only with under about 8 fF on its output and a
+# sharp input, so every u_last is placed against its pin before any other
+# driver cell, and the first inverter (u_first) is upsized to a clkinv_8: a
+# clkinv_4 passes 0.08 ns into the 20 fF of u_last's input. A buffer ahead of
+# u_first hides the slew of the long net from the source register. Only the
+# two inverters and the nets behind the buffer are dont_touch: the resizer
+# stops with an error on a net whose loads it may not buffer.
 set block [ord::get_db_block]
 set halo [dbu $::env(MACRO_HALO)]
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set first_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6]
 
 # Row segments by their bottom edge.
 set segments {}
@@ -100,45 +103,58 @@ proc driver_of {net} {
   return ""
 }
 
-set placed 0
-set farthest 0
+# DRIVER CHAINS
+set chains {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   foreach iterm [$macro getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![regexp {^(addr0|addr1|wmask0)\[} $pin]} continue
-    set net [$iterm getNet]
-    set last [driver_of $net]
+    set last [driver_of [$iterm getNet]]
     if {$last eq "" || [[[$last getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_8" ||
         ![string match *u_last [[$last getInst] getName]]} {
       error "[$macro getName]/$pin is not driven by a pin driver's clkinv_8"
     }
     set last [$last getInst]
-    set inverted [[$last findITerm A] getNet]
-    set first [[driver_of $inverted] getInst]
-
-    set distance [place_near $last {*}[centre $iterm]]
-    set farthest [expr {max($farthest, $distance)}]
-    place_near $first {*}[centre [$last findITerm A]]
-
-    # The buffer takes the first inverter's input, unless a constant drives it.
-    set source [[$first findITerm A] getNet]
-    set source_driver [driver_of $source]
-    if {$source_driver ne "" && [[[$source_driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
-      set buffer [odb::dbInst_create $block $buffer_master "[$first getName]_sharpen"]
-      set sharp [odb::dbNet_create $block "[$first getName]_sharp"]
-      [$first findITerm A] disconnect
-      [$first findITerm A] connect $sharp
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm X] connect $sharp
-      place_near $buffer {*}[centre [$first findITerm A]]
-      $sharp setDoNotTouch 1
-    }
-
-    $last setDoNotTouch 1
-    $net setDoNotTouch 1
-    $inverted setDoNotTouch 1
-    incr placed
+    set first [[driver_of [[$last findITerm A] getNet]] getInst]
+    lappend chains [list $iterm $last $first]
   }
 }
-puts [format "pin drivers: %d fixed at their SRAM pins, the farthest %.2f um away" $placed [microns $farthest]]
+
+# LAST INVERTERS
+set farthest 0
+set total 0
+foreach chain $chains {
+  lassign $chain iterm last first
+  set distance [place_near $last {*}[centre $iterm]]
+  set farthest [expr {max($farthest, $distance)}]
+  set total [expr {$total + $distance}]
+}
+
+# FIRST INVERTERS AND BUFFERS
+foreach chain $chains {
+  lassign $chain iterm last first
+  $first swapMaster $first_master
+  place_near $first {*}[centre [$last findITerm A]]
+
+  # The buffer takes the first inverter's input, unless a constant drives it.
+  set source [[$first findITerm A] getNet]
+  set source_driver [driver_of $source]
+  if {$source_driver ne "" && [[[$source_driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+    set buffer [odb::dbInst_create $block $buffer_master "[$first getName]_sharpen"]
+    set sharp [odb::dbNet_create $block "[$first getName]_sharp"]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $sharp
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $sharp
+    place_near $buffer {*}[centre [$first findITerm A]]
+    $sharp setDoNotTouch 1
+    $first setDoNotTouch 1
+  }
+
+  $last setDoNotTouch 1
+  [$iterm getNet] setDoNotTouch 1
+  [[$last findITerm A] getNet] setDoNotTouch 1
+}
+puts [format "pin drivers: %d fixed at their SRAM pins, %.2f um away on average, the farthest %.2f um" \
+  [llength $chains] [microns [expr {$total / max(1, [llength $chains])}]] [microns $farthest]]
