@@ -133,6 +133,7 @@ clean:
 # OWN CHECKS AND BACK END
 include scripts/checks.mk
 -include flow/backend.mk
+include flow/views.mk
 
 # TEST COMMAND
 # The parts run side by side; see scripts/ci_test.sh.

@@ -76,6 +76,6 @@ own-hold: final
 
 signoff: final
 	status=0; \
-	$(MAKE) -k $(OWN_CHECKS) check-faults check-own-faults || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) check-faults check-own-faults views || status=1; \
 	signoff run signoff/ndec.toml -j $(THREADS) --record || status=1; \
 	exit $$status

@@ -91,3 +91,14 @@ reason = "each FIFO half tells the other through a two-flop synchronizer that it
 scheme = "qualified"
 from = ["u_sym_in.memory"]
 reason = "FIFO words are read on core_clk only once the synchronized write pointer shows them written"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal the ones the flow builds.
+
+[[rebuilt]]
+committed = "views/ndec.lef"
+built = "build/ndec/views/ndec.lef"
+
+[[rebuilt]]
+committed = "views/ndec_func_*.lib"
+built = "build/ndec/views/ndec_func_*.lib"

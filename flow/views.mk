@@ -1,0 +1,49 @@
+# HAND-OFF VIEWS
+# Included by the Makefile after the back end. make views writes every view to
+# $(BUILD)/views; make views-commit then copies the LEF and Liberty into views/.
+VIEWS = $(BUILD)/views
+VIEWS_WORK = $(BUILD)/views_work
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+VIEWS_ENV = env FINAL_DIR=$(BUILD)/final VIEWS_DIR=$(VIEWS)
+COMMITTED_VIEWS = ndec.lef $(foreach corner,$(VIEW_CORNERS),ndec_func_$(corner).lib)
+
+.PHONY: views views-abstract views-netlists views-models views-commit
+
+views-abstract: final
+	@$(STAGE) views_abstract --dir $(VIEWS_WORK)/abstract \
+	  --inputs $(BUILD)/final/ndec.odb flow/views.tcl $(KIT_VIEWS) \
+	  --settings "$(CELL_LEF)" --outputs $(VIEWS)/ndec.lef \
+	  -- $(VIEWS_ENV) WORK_DIR=$(VIEWS_WORK)/abstract VIEW=abstract $(VIEWS_OPENROAD) flow/views.tcl
+	@grep "^views:" $(VIEWS_WORK)/abstract/log.txt
+
+views-netlists: final
+	@$(STAGE) views_netlists --dir $(VIEWS_WORK)/netlists \
+	  --inputs $(BUILD)/final/ndec.odb flow/views.tcl \
+	  --outputs $(VIEWS)/ndec.v $(VIEWS)/ndec_physical.v \
+	  -- $(VIEWS_ENV) WORK_DIR=$(VIEWS_WORK)/netlists VIEW=netlists $(VIEWS_OPENROAD) flow/views.tcl
+	python3 scripts/check_cells $(VIEWS)/ndec.v $(VIEWS)/ndec_physical.v
+
+# One session for each corner.
+define model_stage
+.PHONY: views-model-$(1)
+views-model-$(1): final
+	@$$(STAGE) views_model_$(1) --dir $$(VIEWS_WORK)/model_$(1) \
+	  --inputs $$(BUILD)/final/ndec.odb $$(BUILD)/final/ndec_$(1).spef $$(SDC) flow/views.tcl $$(KIT_VIEWS) \
+	  --outputs $$(VIEWS)/ndec_func_$(1).lib \
+	  -- $$(VIEWS_ENV) WORK_DIR=$$(VIEWS_WORK)/model_$(1) VIEW=model CORNER=$(1) SDC=$$(SDC) \
+	    $$(VIEWS_OPENROAD) flow/views.tcl
+	@grep "^views:" $$(VIEWS_WORK)/model_$(1)/log.txt
+views-models: views-model-$(1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_stage,$(corner))))
+
+# GDS, parasitics and the SDC of each mode go out as the flow wrote them.
+views: views-abstract views-netlists views-models
+	cp -p -u $(BUILD)/final/ndec.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/ndec_$(corner).spef) \
+	  $(SDC) $(SHIFT_SDC) $(VIEWS)/
+	ls -l $(VIEWS)
+
+views-commit: views
+	mkdir -p views
+	cp $(foreach view,$(COMMITTED_VIEWS),$(VIEWS)/$(view)) views/

@@ -1,0 +1,245 @@
+# Each view is written in a session of its own, chosen by VIEW: the abstract,
+# the netlists, or the timing model of one corner. A timing model written with
+# several corners loaded takes the slow clock-to-output at every corner.
+set final $::env(FINAL_DIR)
+set views $::env(VIEWS_DIR)
+set work $::env(WORK_DIR)
+file mkdir $views $work
+read_db $final/ndec.odb
+set block [ord::get_db_block]
+
+proc microns {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# Signal ports of the database, in name order.
+proc signal_ports {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { lappend names [$bterm getName] }
+  }
+  lsort $names
+}
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_text {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# The text from the first match of start to the next match of end after it.
+proc section {text start end} {
+  set first [string first $start $text]
+  if {$first < 0} { return "" }
+  set last [string first $end $text [expr {$first + [string length $start]}]]
+  if {$last < 0} { return "" }
+  string range $text $first [expr {$last - 1}]
+}
+
+# A view whose pins differ from the database's ports stops the run.
+proc compare_pins {view found} {
+  set expected [signal_ports]
+  set found [lsort -unique [lmap name $found { if {$name in {VPWR VGND}} continue; set name }]]
+  set missing [lmap name $expected { if {$name in $found} continue; set name }]
+  set extra [lmap name $found { if {$name in $expected} continue; set name }]
+  if {[llength $missing] || [llength $extra]} {
+    error "views: $view differs from the netlist's ports: missing {$missing}, extra {$extra}"
+  }
+  puts "views: $view has the [llength $expected] signal ports of the netlist"
+}
+
+# The outline less the openings, as rectangles. It is cut into vertical slabs
+# at the openings' edges, and each slab keeps the spans that no opening crosses.
+proc cover {outline holes} {
+  lassign $outline left bottom right top
+  set xs [list $left $right]
+  foreach hole $holes { lappend xs [lindex $hole 0] [lindex $hole 2] }
+  set xs [lsort -real -unique $xs]
+  set rects {}
+  foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+    set spans {}
+    foreach hole $holes {
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hx0 < $x1 && $hx1 > $x0} { lappend spans [list $hy0 $hy1] }
+    }
+    set y $bottom
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span y0 y1
+      if {$y0 > $y} { lappend rects [list $x0 $y $x1 $y0] }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < $top} { lappend rects [list $x0 $y $x1 $top] }
+  }
+  return $rects
+}
+
+switch $::env(VIEW) {
+  abstract {
+    # ANTENNA AREAS OF THE KIT'S PINS
+    # The abstract carries, for each signal pin, the gate and diffusion area
+    # that the block joins to it, so that the top's antenna check sees them.
+    set antenna {}
+    foreach lef [concat [list $::env(CELL_LEF)] [lsort [glob $::env(KIT_DIR)/sram/*.lef]]] {
+      set master ""
+      set pin ""
+      foreach line [split [read_text $lef] "\n"] {
+        if {[regexp {^MACRO\s+(\S+)} $line -> master]} continue
+        if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} continue
+        if {[regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+([0-9.]+)} $line -> kind area]} {
+          dict set antenna $master $pin $kind $area
+        }
+      }
+    }
+
+    set areas {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      set gate 0.0
+      set diff 0.0
+      foreach iterm [[$bterm getNet] getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $antenna $master $pin GATE]} { set gate [expr {$gate + [dict get $antenna $master $pin GATE]}] }
+        if {[dict exists $antenna $master $pin DIFF]} { set diff [expr {$diff + [dict get $antenna $master $pin DIFF]}] }
+      }
+      dict set areas [$bterm getName] [list $gate $diff]
+    }
+
+    # OBSTRUCTIONS
+    # li1 to met4 are covered over the whole outline, so the top routes only
+    # met5 over the block. On a pin's own layer the cover leaves the pin and
+    # one routing pitch around it open, so that the top's wire can reach it.
+    set die [$block getDieArea]
+    set outline [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+    set openings {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [$box getTechLayer]
+          set clearance [microns [$layer getPitch]]
+          lassign $outline left bottom right top
+          dict lappend openings [$layer getName] [list \
+            [expr {max($left, [microns [$box xMin]] - $clearance)}] \
+            [expr {max($bottom, [microns [$box yMin]] - $clearance)}] \
+            [expr {min($right, [microns [$box xMax]] + $clearance)}] \
+            [expr {min($top, [microns [$box yMax]] + $clearance)}]]
+        }
+      }
+    }
+
+    set obstruction "  OBS\n"
+    foreach layer {li1 met1 met2 met3 met4} {
+      set holes [expr {[dict exists $openings $layer] ? [dict get $openings $layer] : {}}]
+      append obstruction "    LAYER $layer ;\n"
+      foreach rect [cover $outline $holes] {
+        append obstruction "      RECT [join [lmap value $rect { format %.3f $value }] " "] ;\n"
+      }
+    }
+    append obstruction "  END\n"
+
+    # ABSTRACT
+    # OpenROAD writes the outline, the signal pins and the met5 supply pins.
+    # Its obstructions are replaced, and each signal pin gets its antenna areas.
+    write_abstract_lef -bloat_occupied_layers $work/ndec_openroad.lef
+    set text [read_text $work/ndec_openroad.lef]
+    if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstruction" text]} {
+      error "views: no obstruction section in OpenROAD's abstract"
+    }
+    set lines {}
+    set pin ""
+    foreach line [split $text "\n"] {
+      regexp {^  PIN (\S+)} $line -> pin
+      lappend lines $line
+      if {[regexp {^\s+USE SIGNAL ;} $line] && [dict exists $areas $pin]} {
+        lassign [dict get $areas $pin] gate diff
+        if {$gate > 0} { lappend lines [format "    ANTENNAGATEAREA %.4f ;" $gate] }
+        if {$diff > 0} { lappend lines [format "    ANTENNADIFFAREA %.4f ;" $diff] }
+      }
+    }
+    set text "# ndec abstract, generated by flow/views.tcl with OpenROAD write_abstract_lef\n[join $lines "\n"]"
+    write_text $views/ndec.lef $text
+
+    set pins [regexp -all -inline -line {^  PIN (\S+)$} $text]
+    compare_pins $views/ndec.lef [lmap {match pin} $pins { set pin }]
+    foreach {supply use} {VPWR POWER VGND GROUND} {
+      set pin [section $text "\n  PIN $supply\n" "\n  END $supply\n"]
+      set straps [regexp -all {RECT} $pin]
+      if {![string match "*USE $use ;*" $pin] || ![string match "*LAYER met5 ;*" $pin] || !$straps} {
+        error "views: $supply has no met5 $use pin in the abstract"
+      }
+      puts "views: $supply has $straps met5 straps"
+    }
+    puts "views: abstract [join [lrange $outline 2 3] " x "] um, [llength [dict get $openings met3]] pin openings on met3"
+  }
+
+  netlists {
+    # NETLISTS
+    # The logical netlist leaves out every cell without a function. The
+    # physical one keeps them all, with supplies, for the top's LVS.
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp {__(fill|tapvpwrvgnd|decap|diode)_} [$master getName]]} { lappend physical [$master getName] }
+      }
+    }
+    write_verilog -remove_cells $physical $views/ndec.v
+    write_verilog -include_pwr_gnd $views/ndec_physical.v
+    puts "views: netlists without and with [llength $physical] physical cell masters"
+  }
+
+  model {
+    # KIT VIEWS OF ONE CORNER
+    # The SRAMs have one typical view. At ss and ff the flow's run-time copy
+    # stands in, at tt the kit's own.
+    set corner $::env(CORNER)
+    define_corners $corner
+    read_liberty -corner $corner $::env(KIT_DIR)/lib/sky130_fd_sc_hd__$corner.lib
+    set short [string range $corner 0 1]
+    if {$short eq "tt"} {
+      set srams [glob $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_TT_1p8V_25C.lib]
+    } else {
+      set srams [glob $::env(KIT_DIR)/sram/*_$short.lib]
+    }
+    foreach lib [lsort $srams] { read_liberty -corner $corner $lib }
+    read_spef -corner $corner $final/ndec_$corner.spef
+
+    # CONSTRAINTS
+    # The functional SDC without its input driving cell, which the model would
+    # otherwise count into every arc. The top times its own drivers.
+    set sdc [read_text $::env(SDC)]
+    regsub -all -line {^\s*set_driving_cell\s.*$} $sdc "# driving cell left to the top" sdc
+    write_text $work/ndec_func.sdc $sdc
+    read_sdc $work/ndec_func.sdc
+    set_propagated_clock [all_clocks]
+
+    # MODEL
+    set name ndec_func_$corner
+    write_timing_model -library_name $name -cell_name ndec $work/$name.lib
+    set text [read_text $work/$name.lib]
+
+    # The supplies become power and ground pins of the kit's voltage.
+    set volts [lindex [regexp -inline {nom_voltage\s*:\s*([0-9.]+)} $text] 1]
+    set mode "functional mode (ndec_func.sdc), corner $corner, from the extracted layout"
+    set estimate "The SRAM figures inside rest on typical-only Liberty and are estimates. No OCV derate or clock uncertainty is included."
+    regsub {comment\s*:\s*"[^"]*";} $text "comment : \"NDEC $mode. $estimate\";\n  voltage_map (VPWR, $volts);\n  voltage_map (VGND, 0.0);" text
+    regsub {pin\("VPWR"\) \{[^\}]*\}} $text "pg_pin(\"VPWR\") {\n      voltage_name : VPWR;\n      pg_type : primary_power;\n    }" text
+    regsub {pin\("VGND"\) \{[^\}]*\}} $text "pg_pin(\"VGND\") {\n      voltage_name : VGND;\n      pg_type : primary_ground;\n    }" text
+    set text "/* ndec timing model, generated by flow/views.tcl with OpenROAD write_timing_model.\n   $mode.\n   $estimate */\n$text"
+    write_text $views/$name.lib $text
+
+    set pins [regexp -all -inline {\spin\("([^"]+)"\)} $text]
+    compare_pins $views/$name.lib [lmap {match pin} $pins { set pin }]
+    foreach clock {core_clk ctl_clk sym_clk} {
+      set pin [section $text "pin(\"$clock\")" " pin("]
+      if {![string match "*clock : true;*" $pin] || ![string match "*max_clock_tree_path*" $pin]} {
+        error "views: $clock has no insertion delay in $name.lib"
+      }
+    }
+  }
+}
