@@ -140,3 +140,12 @@ include flow/views.mk
 .PHONY: test
 test:
 	bash scripts/ci_test.sh
+
+# LAYOUT PICTURES
+# The README's picture and the clock tree and congestion maps in runs/.
+.PHONY: pictures
+pictures: final
+	python3 scripts/layout_pictures.py overview $(BUILD)/final/ndec.odb runs/layout.png --work $(BUILD)/pictures
+	python3 scripts/layout_pictures.py clock $(BUILD)/final/ndec.odb runs/clock.png --work $(BUILD)/pictures
+	python3 scripts/layout_pictures.py congestion $(BUILD)/route/ndec.odb.global runs/congestion.png \
+	  --work $(BUILD)/pictures

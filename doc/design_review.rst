@@ -100,7 +100,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - 18
      - Balancing lines every tap up with the latest one, so the latest tap sets the latency of all, and taps with a wide window overshoot behind their pads (4.287 ns behind a clkbuf_2 in the trial).
      - high
-     - The latest sink of each tap, not its window middle, is lined up, with a target 0.1 ns before the latest sink.
+     - The latest sink of each tap, not its window middle, is lined up, with a target 0.3 ns before the latest sink, and a pad passes its target by at most 0.3 of a step. The west node's own sinks hang on a local node, so they form taps that are balanced one by one.
      - The clock-tree stage's windows before and after balancing; scripts/check_clock.
    * - 19
      - ``ctl_clk`` takes 1.7 ns of its own and is padded to ``core_clk``'s mean, 4.05 ns in the trial, so it misses 3.5 ns whenever ``core_clk``'s mean does.
@@ -125,7 +125,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - 23
      - A balance target 0.3 ns before the latest tap gave 0.35 to 0.47 ns of skew with placement parasitics, and route-1's skew grew from 0.32 to 0.49 ns once extracted, close to the 0.6 ns limit.
      - medium
-     - The target is 0.1 ns before the latest sink.
+     - Wide taps are split (the west node's local node) and pads pass their target by at most 0.3 of a step; the tree builds with 0.42 ns of skew with placement parasitics.
      - scripts/check_clock at every corner; sign-off hold slack at ff and scripts/check_hold_share.
    * - 24
      - If no leaf cell gives a node's sinks the upright clock, the tap builder built nothing and left the sinks on the port's net without a message.

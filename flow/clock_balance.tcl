@@ -40,7 +40,9 @@ proc tap_late {tap} {
 }
 
 # Delay cells in front of the cell that drives net, about delay ns in all,
-# the last within half a step; returns the delay they were counted for.
+# the last passing it by at most 0.3 of a step, so that a tap lands within
+# 0.1 ns after its target or 0.2 ns before it; returns the delay they were
+# counted for.
 proc pad_net {name net delay} {
   global pad_cells
   set inst [net_driver $net]
@@ -51,7 +53,7 @@ proc pad_net {name net delay} {
   set added 0.0
   foreach {cell cell_delay} $pad_cells {
     set last [expr {$cell eq [lindex $pad_cells end-1]}]
-    while {$delay - $added > ($last ? 0.5 : 1.0) * $cell_delay} {
+    while {$delay - $added > ($last ? 0.7 : 1.0) * $cell_delay} {
       while {[$block findInst ${name}_pad_$count] ne "NULL"} { incr count }
       set pad [clock_cell ${name}_pad_$count $cell [microns $x] [microns $y] [$input getNet]]
       move_sink $input $pad

@@ -114,7 +114,9 @@ set core_net [[$block findBTerm core_clk] getNet]
 clock_root core_clk $core_net $pin_x $pin_y
 trunk_node core_clk_root core_clk clkinv_8 [expr {$core_left + 5.0}] $pin_y
 trunk_node core_clk_west core_clk_root clkinv_8 [expr {($core_left + [lindex $columns 0]) / 2.0}] $mid_y
-set tapped {core_clk_west}
+trunk_node core_clk_west_local core_clk_west clkinv_8 [expr {($core_left + [lindex $columns 0]) / 2.0}] \
+  [expr {$mid_y - 10.88}]
+set tapped {core_clk_west_local}
 
 set parent core_clk_root
 set index 1
@@ -192,8 +194,10 @@ dict for {gate nodes} $gated {
     dict lappend groups [nearest_node $x $y $nodes] $iterm
   }
 }
-# The west node feeds the first gates too, so it drives only two taps.
-dict for {node sinks} $groups { grow_taps $node $sinks [expr {$node eq "core_clk_west" ? 2 : $tap_count}] }
+# The west node feeds the first gates, and a local node beside it takes the
+# sinks around it, so that each of its taps is balanced on its own: under
+# the west node itself they formed one tap 0.31 ns wide.
+dict for {node sinks} $groups { grow_taps $node $sinks $tap_count }
 set core_taps [dict keys $clock_taps]
 puts "cts: core_clk sinks on [llength $core_taps] taps"
 
@@ -230,16 +234,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE
-# The latest sink of each core_clk tap is lined up with a target 0.1 ns before
+# The latest sink of each core_clk tap is lined up with a target 0.3 ns before
 # the latest sink of all, ctl_clk with core_clk's mean latency and sym_clk
-# with its own latest tap. Lining up window middles let taps with wide
-# windows overshoot, and on the first routed tree every sink later than
-# 3.5 ns sat behind a pad: once extracted, the long trunk paths lose about a
-# tenth of their delay while a pad gains up to 0.1 ns. A target 0.3 ns early
-# gave 0.47 ns of skew before extraction, too close to the limit.
+# with its own latest tap. Pads in front of early taps lighten the nodes
+# above them, so the unpadded late taps come in earlier and the target
+# becomes the latency: lined up with the latest sink, the tree built at 4.08
+# to 4.47 ns with placement parasitics, and 0.3 ns earlier at 3.77 to
+# 4.20 ns. Once extracted, pads keep their delay while the long trunk paths
+# lose about a tenth of theirs, so on route-1 every sink later than 3.5 ns sat
+# behind a pad.
 puts "cts: windows before balancing"
 report_taps [dict keys $clock_taps]
-set target [expr {[tcl::mathfunc::max {*}[lmap tap $core_taps {tap_late $tap}]] - 0.1}]
+set target [expr {[tcl::mathfunc::max {*}[lmap tap $core_taps {tap_late $tap}]] - 0.3}]
 balance_taps $core_taps $target 0.3 0.8 tap_late
 
 set sinks {}

@@ -62,10 +62,15 @@ repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -max_utilization 75
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 20
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![$inst isFixed]} { $inst setPlacementStatus LOCKED }
+  set name [$inst getName]
+  if {[dict exists $before $name] && ![$inst isFixed] &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+check_placement -verbose
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
