@@ -219,14 +219,9 @@ set ctl_taps [lsearch -all -inline [dict keys $clock_taps] ctl_clk_*]
 set sym_taps [lsearch -all -inline [dict keys $clock_taps] sym_clk_*]
 
 # TRUNK WIRES
-# Spine, ribs and gated spines route on met3 and met4 at double spacing. They
-# keep the minimum width, because at these lengths the driver, not the wire,
-# sets the resistance, and a wider wire only adds capacitance.
-create_ndr -name clock_trunk -width {met3 0.3 met4 0.3} -spacing {met3 0.6 met4 0.6}
-dict for {name node} $clock_nodes {
-  if {[lindex $node 4] eq ""} continue
-  assign_ndr -ndr clock_trunk -net [[lindex $node 0] getName]
-}
+# The trunk routes on met3 and met4 like the other clock nets, without a
+# non-default rule: with double spacing, the routing stage's incremental
+# global route stopped on a gated-spine net with GRT-0183 (heap underflow).
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
