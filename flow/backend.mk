@@ -43,9 +43,10 @@ final: eco
 	@grep "^final:" $(BUILD)/final/log.txt
 
 # SIGN-OFF
-# The project's own checks on the final views, then the sign-off command,
-# whose figures go to runs/signoff.csv. Every check runs even when an earlier
-# one fails, and the target fails if any did.
+# The hand-off views first, then the project's own checks on the final views
+# and their planted faults beside the sign-off command, whose figures go to
+# runs/signoff.csv. Every check runs even when an earlier one fails, and the
+# target fails if any did.
 OWN_CHECKS = own-cells own-floorplan own-targets own-xprop own-scan own-clock own-hold
 FINAL_SPEF = $(BUILD)/final/ndec_{corner}.spef
 .PHONY: signoff $(OWN_CHECKS)
@@ -75,7 +76,11 @@ own-hold: final
 	env DB=$(BUILD)/final/ndec.odb $(OPENROAD) scripts/check_hold_share.tcl
 
 signoff: final
+	mkdir -p $(CHECKS)
 	status=0; \
-	$(MAKE) -k $(OWN_CHECKS) check-faults check-own-faults views || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) check-faults check-own-faults > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/ndec.toml -j $(THREADS) --record || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECKS)/own_checks.log; \
 	exit $$status
