@@ -329,6 +329,8 @@ Events
 
 Every event is seen exactly once, however close events come, because the core holds each one until the ctl side has taken it.
 
+The ctl side takes a core event at the first ``ctl_clk`` edge after the ``core_clk`` edge that ends the event's cycle. From that edge the bit reads as set in ``IRQ_STATUS``, and ``ctl_irq`` is high if the bit is enabled. An event whose core cycle ends between two ``ctl_clk`` edges is therefore taken one core cycle later, and one whose cycle ends on a ``ctl_clk`` edge two core cycles later. Delaying an event by one core cycle moves ``ctl_irq`` by no ``ctl_clk`` cycle or by one, alternately. A write of 1 to the bit that is accepted at the edge that takes the event is the case of an event and a write in the same cycle, so the bit stays set and ``ctl_irq`` rises. A write accepted at the next edge clears it, and ``ctl_irq`` is then high for exactly one ``ctl_clk`` cycle.
+
 HAS store and GF engine
 -----------------------
 

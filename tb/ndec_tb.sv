@@ -1612,6 +1612,9 @@ module ndec_tb;
     // A GF START WHILE THE LAST GF MESSAGE WAITS
     gf_start_behind_message();
 
+    // CORE EVENT AGAINST THE CTL EDGES AND AN RW1C CLEAR
+    event_timing_test();
+
     // PAGE ERROR EVENT, AND A GOOD PAGE AFTER IT
     load_case("leo_r34", 1, good, messages, first_msg, messages);
     bad = cut_packet(good, 20);
@@ -2077,7 +2080,10 @@ module ndec_tb;
     $display("NOTE test %s, seed %0d, core_clk %0.3f ns, sym_clk phase %0.3f ns", test_name, seed, core_period, sym_phase);
     start_up();
     case (test_name)
-      "inav":         page_test("inav", 32'h3, 1);
+      "inav": begin
+        page_test("inav", 32'h3, 1);
+        near_tie_test();
+      end
       "fnav":         page_test("fnav", 32'h3, 1);
       "e6b":          page_test("e6b", 32'h3, 1);
       "leo_r12":      leo_test();

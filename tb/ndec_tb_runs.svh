@@ -227,6 +227,131 @@
     expect_quiet_status();
   endtask
 
+  // EVENT TIMING
+  // Two GF messages are held by msg_tready, the second still in the engine's buffer, and
+  // a third run waits for that buffer. Its gf_done then comes a fixed number of core
+  // cycles after msg_tready rises, which the bench places on either core_clk edge of a
+  // ctl_clk cycle. Edges are counted from the ctl edge that starts the release.
+  localparam int EVENT_WATCH = 1500;
+
+  task automatic event_trial(input int offset, input int clear_at, input logic [7:0] tag, output int rise, output int fall);
+    longint      base;
+    logic [1:0]  resp;
+    ready_mode = 0;
+    ready_hold = 1;
+    for (int n = 0; n < 2; n++) begin
+      expect_message(gf_zero_message(tag + 8'(n)), 1'b0, -1.0);
+      write_reg(GF_CTRL, {16'h0, tag + 8'(n), 8'h01});
+      wait_gf_idle(100);
+    end
+    expect_message(gf_zero_message(tag + 8'd2), 1'b0, -1.0);
+    write_reg(GF_CTRL, {16'h0, tag + 8'd2, 8'h01});
+    write_reg(IRQ_STATUS, 32'h1 << GF_DONE);
+    write_reg(IRQ_ENABLE, 32'h1 << GF_DONE);
+    wait_ctl(40);
+    read_expect(GF_STATUS, 32'h1, '1);
+    read_expect(IRQ_STATUS, 32'h0, 32'h1F);
+    expect_irq(1'b0, 0, "while the third GF run waits");
+
+    @(posedge ctl_clk);
+    base = ctl_cycle;
+    #(DRIVE / 2.0 + real'(offset) * core_period);
+    ready_hold = 0;
+    rise = -1;
+    fall = -1;
+    fork
+      if (clear_at > 0) begin
+        while (ctl_cycle < base + clear_at - 1) @(posedge ctl_clk);
+        #(DRIVE);
+        ctl_write(IRQ_STATUS, 32'h1 << GF_DONE, 4'hF, resp);
+        checks++;
+        if (write_accept_cycle != base + clear_at || resp !== OKAY)
+          fail($sformatf("clear of gf_done accepted at ctl edge %0d with %b, planned for %0d", write_accept_cycle - base, resp, clear_at));
+      end
+      while (ctl_cycle < base + EVENT_WATCH && (rise < 0 || ctl_cycle < base + rise + 8)) begin
+        @(posedge ctl_clk);
+        #(DRIVE + LOOK);
+        if (ctl_irq === 1'b1 && rise < 0) rise = int'(ctl_cycle - base);
+        if (ctl_irq !== 1'b1 && rise >= 0 && fall < 0) fall = int'(ctl_cycle - base);
+      end
+    join
+    drain("event trial", 100000.0, 40);
+  endtask
+
+  // An event is taken at the first ctl edge after the core edge that ends its cycle, so
+  // moving it by one core cycle moves ctl_irq by no ctl cycle or by one, alternately.
+  // An event taken at the edge that accepts a write of 1 to its bit stays set.
+  task automatic event_timing_test();
+    int          rise [4];
+    int          fall [4];
+    int          race_rise;
+    int          race_fall;
+    logic [31:0] data;
+    logic [4:0]  enable;
+    enable = irq_enable_shadow;
+    for (int offset = 0; offset < 4; offset++) begin
+      event_trial(offset, 0, 8'(8'h40 + 8'(4 * offset)), rise[offset], fall[offset]);
+      $display("NOTE gf_done released %0d core cycles into a ctl cycle: ctl_irq high from ctl edge %0d", offset, rise[offset]);
+      checks++;
+      if (rise[offset] < 0 || fall[offset] >= 0)
+        fail($sformatf("gf_done released at core offset %0d: ctl_irq rose at ctl edge %0d and fell at %0d, expected a rise and no fall",
+                       offset, rise[offset], fall[offset]));
+      read_expect(IRQ_STATUS, 32'h1 << GF_DONE, 32'h1F);
+      write_reg(IRQ_STATUS, 32'h1 << GF_DONE);
+      expect_irq(1'b0, 3, "after clearing gf_done");
+    end
+    checks++;
+    if (rise[2] != rise[0] + 1 || rise[3] != rise[1] + 1 || rise[1] - rise[0] < 0 || rise[1] - rise[0] > 1)
+      fail($sformatf("ctl_irq rose at ctl edges %0d %0d %0d %0d for core offsets 0 to 3, expected n, n or n+1, n+1, and one more than the second",
+                     rise[0], rise[1], rise[2], rise[3]));
+
+    // CLEAR AT THE EDGE BEFORE, AT AND AFTER THE EVENT
+    for (int offset = 0; offset < 2; offset++) begin
+      for (int delta = -1; delta <= 1; delta++) begin
+        if (offset == 1 && delta < 0) continue;
+        event_trial(offset, rise[offset] + delta, 8'(8'h60 + 8'(4 * (3 * offset + delta + 1))), race_rise, race_fall);
+        $display("NOTE gf_done at ctl edge %0d, clear accepted at %0d: ctl_irq high from %0d to %0d", rise[offset],
+                 rise[offset] + delta, race_rise, race_fall);
+        read_reg(IRQ_STATUS, data);
+        checks++;
+        if (race_rise != rise[offset])
+          fail($sformatf("with a clear at ctl edge %0d, ctl_irq rose at %0d instead of %0d", rise[offset] + delta, race_rise, rise[offset]));
+        else if (delta <= 0 && (race_fall >= 0 || data[GF_DONE] !== 1'b1))
+          fail($sformatf("clear accepted %s the edge that took gf_done: IRQ_STATUS %h, ctl_irq fell at %0d, expected the bit to stay set",
+                         delta < 0 ? "one edge before" : "at", data, race_fall));
+        else if (delta > 0 && (race_fall != rise[offset] + 1 || data[GF_DONE] !== 1'b0))
+          fail($sformatf("clear accepted one edge after gf_done: IRQ_STATUS %h, ctl_irq fell at %0d, expected 0 and %0d",
+                         data, race_fall, rise[offset] + 1));
+        write_reg(IRQ_STATUS, 32'h1 << GF_DONE);
+        expect_irq(1'b0, 3, "after clearing gf_done");
+      end
+    end
+    write_reg(IRQ_ENABLE, 32'(enable));
+    read_expect(IRQ_STATUS, 32'h0, 32'h1F);
+  endtask
+
+  // VITERBI NEAR TIES
+  // Each part of these pages opens with noise in which, at one ACS unit and at a state
+  // of the traced path, the candidate from the odd old state is smaller by exactly one
+  // and must win. The 32 units are met once each, so a compare that is off by one in
+  // any unit changes a decoded bit.
+  task automatic near_tie_test();
+    int first_pkt;
+    int packets;
+    int first_msg;
+    int messages;
+    int previous;
+    load_case("vit_ties", 1, first_pkt, packets, first_msg, messages);
+    previous = received[VITERBI];
+    send_case_packets(first_pkt, packets);
+    drain("vit_ties", 2.0e6);
+    checks++;
+    if (received[VITERBI] - previous != messages)
+      fail($sformatf("vit_ties: %0d messages received, %0d expected", received[VITERBI] - previous, messages));
+    read_expect(PAGE_ERRORS, 0, 32'hFFFF);
+    expect_quiet_status();
+  endtask
+
   // LDPC DECODE TIME
   // The codewords of a case are sent one at a time to an idle decoder with the sink
   // always ready. The time from a last beat to the message's last word is then the
