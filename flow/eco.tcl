@@ -49,18 +49,26 @@ set pins_before {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
+# The routing stage's guides miss the pins of the antenna diodes added after
+# its global route, and the resizer refuses to rebuild such a net from them
+# (RSZ-0074), in repair_timing and repair_design alike; without a global
+# route it crashes. Each repair is therefore tried on its own, and a refusal
+# is reported and leaves the database as that repair left it, so that the
+# sign-off reports what is still open. The diodes also load their nets after
+# the routing stage's last electrical repair, so slew and capacitance are
+# repaired too, on placement estimates with margins that cover the extracted
+# wire, about 1.25 times the estimate on the first routed layout.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -max_utilization 75
-
-# The antenna diodes of the routing stage load their nets after its last
-# electrical repair, so slew and capacitance are repaired here too. The
-# routing stage's guides miss the diodes' pins, so the resizer refuses the
-# extracted wires of those nets (RSZ-0074); it repairs on placement
-# estimates instead, with margins that cover the extracted wire, about 1.25
-# times the estimate on the first routed layout.
+if {[catch {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 75} message]} {
+  puts "eco: setup repair stopped: $message"
+}
+if {[catch {repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -max_utilization 75} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 estimate_parasitics -placement
-repair_design -slew_margin 25 -cap_margin 20
+if {[catch {repair_design -slew_margin 25 -cap_margin 20} message]} {
+  puts "eco: electrical repair stopped: $message"
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && ![$inst isFixed] &&
