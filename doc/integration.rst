@@ -1,7 +1,7 @@
 NDEC integration notes
 ======================
 
-NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-1 were measured on the route-1 database (runs/route-1.rst, runs/views-1.rst) and will be measured again on the final run. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
+NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-2 come from the database of the whole sign-off run (runs/route-2.rst, runs/signoff-2.rst). Figures marked route-1 come from the earlier route-1 database (runs/route-1.rst, runs/views-1.rst) and have not been measured again. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
 
 Hand-off views
 --------------
@@ -135,7 +135,7 @@ Clocks
 - The latency from each clock pin to any flop or macro clock pin must be at most 3.5 ns, with skew within 0.6 ns, at every corner. The top lines up the tracking and position engines against this latency.
 - In shift mode every clock runs at 50 ns with ``scan_en`` and ``scan_mode`` high.
 
-Insertion delay from the block's clock pin to its registers and macros, from the Liberty model of route-1 (an ideal edge at the pin, no OCV derate). The top adds its own driver's delay into the pin.
+Insertion delay from the block's clock pin to its registers and macros, from the Liberty model of route-2 (an ideal edge at the pin, no OCV derate). The top adds its own driver's delay into the pin.
 
 .. list-table::
    :header-rows: 1
@@ -145,19 +145,19 @@ Insertion delay from the block's clock pin to its registers and macros, from the
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 2.907 to 3.378
-     - 1.589 to 1.886
-     - 1.055 to 1.257
+     - 2.884 to 3.442
+     - 1.583 to 1.883
+     - 1.047 to 1.254
    * - ``ctl_clk``
-     - 3.387 to 3.494
-     - 1.887 to 1.948
-     - 1.259 to 1.302
+     - 3.290 to 3.426
+     - 1.842 to 1.917
+     - 1.223 to 1.272
    * - ``sym_clk``
-     - 1.336 to 1.496
-     - 0.745 to 0.838
-     - 0.506 to 0.564
+     - 1.437 to 1.567
+     - 0.803 to 0.878
+     - 0.539 to 0.586
 
-The sign-off figures include the buf_2 driver of the block's SDC ahead of the pin, which adds about 0.57 ns at ss. With it the latency is 3.476 to 3.970 ns for ``core_clk`` and 3.796 to 3.908 ns for ``ctl_clk`` at ss, over the 3.5 ns limit, with a skew of 0.494 ns at most (route-1, scripts/check_clock). The block is not signed off on latency, and these figures must be taken again from the final run.
+The sign-off figures include the buf_2 driver of the block's SDC ahead of the pin, which adds about 0.57 ns at ss. With it the latency is 3.453 to 4.038 ns for ``core_clk`` and 3.693 to 3.836 ns for ``ctl_clk`` at ss, over the 3.5 ns limit, with a skew of 0.585 ns at most (route-2, scripts/check_clock). The block is not signed off on latency.
 
 Port timing
 -----------
