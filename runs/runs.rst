@@ -126,3 +126,63 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      - 0.487
      - ci-4.rst
+   * - views-1
+     - 5136468 on route-1's database
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-1.rst
+   * - cts-2
+     - 7d76047 to cfa7f06, placement of 5136468
+     - clock tree, seven trials
+     - +0.045 (trial 3, placement parasitics)
+     - 0
+     - +0.023
+     - not routed
+     - not routed
+     -
+     - cts-2.rst
+   * - eco-2
+     - 332aed2 to cfa7f06 on route-1's database
+     - ECO trial
+     - +0.211 extracted, before repair
+     - 0
+     - +0.039
+     -
+     - 7 li1 shorts (overlapping locked cells, fixed in cfa7f06)
+     -
+     - eco-2.rst
+   * - mutants-3
+     - 01e1b09
+     - RTL bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants-3.rst
+   * - ci-5
+     - 01e1b09
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     - 0.487
+     - ci-5.rst
+   * - route-2, signoff-2
+     - a2dbe23 (flow), 01e1b09 (bench)
+     - GDS and whole sign-off
+     - -0.287
+     - -4.897
+     - +0.017 (ECO, extracted ff)
+     - 0
+     - 0
+     - 0.618
+     - route-2.rst, signoff-2.rst
