@@ -11,3 +11,5 @@ ci-5: CI on the fixed outline, the new tree scripts and the extended bench
    ci: 3 passed, 0 failed
 
 The function part passed design, bench (17 items, with the near-tie Viterbi case and the event and clear cases), mutants and coverage. The flow part built synthesis, the fixed outline (2950.44 x 1844.16 um, 46.01% at the floorplan), scan and global placement, ``signoff run --early`` on the placed database, and the own checks. The commits after 01e1b09 change the ECO stage, make signoff's order and records; CI does not run those stages.
+
+The same run on a fresh clone of 8126163, which adds the ECO and make signoff changes, the views, pending and the records of route-2 and signoff-2, passed in 838 s.
