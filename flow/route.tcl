@@ -49,6 +49,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
 }
 
+# SETUP AFTER ELECTRICAL REPAIR
+# The electrical passes buffer and resize without looking at setup, and on
+# the second routed layout they took the message-ready port paths from
+# +0.006 ns to -0.296 ns. Extraction cost those paths another 0.2 ns, and the
+# ECO stage cannot repair on extracted wires, so setup is repaired here with
+# that much margin.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 0.0 -max_buffer_percent 10 -max_utilization 75
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_setup.rpt
+
 global_connect
 estimate_parasitics -global_routing
 source flow/timing_report.tcl
