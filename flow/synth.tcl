@@ -40,6 +40,14 @@ hierarchy -check -top $top
 # registers into one wide register and name its flops after that, so that
 # sign-off could no longer pair them with the RTL's elements.
 yosys proc
+
+# Flops are kept apart. opt_dff and opt_merge would otherwise join flops that
+# are equal only in the states reached from reset (read_low[1] and [2] and
+# window_end[1] and [2] of the traceback, tag_valid with read_enable), and the
+# register-by-register comparison with the RTL starts from any state. Unread
+# flops are removed first, so that the netlist gains only those nine.
+opt_clean
+setattr -set keep 1 {t:$*dff*}
 opt
 memory -nowiden
 synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
