@@ -1,7 +1,7 @@
 NDEC integration notes
 ======================
 
-NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-2 come from the database of the whole sign-off run (runs/route-2.rst, runs/signoff-2.rst). Figures marked route-1 come from the earlier route-1 database (runs/route-1.rst, runs/views-1.rst) and have not been measured again. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
+NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-3 come from the database of the whole sign-off run (runs/route-3.rst, runs/signoff-3.rst), and those marked route-2 from the run before it (runs/route-2.rst, runs/signoff-2.rst). Figures marked route-1 come from the earlier route-1 database (runs/route-1.rst, runs/views-1.rst) and have not been measured again. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
 
 Hand-off views
 --------------
@@ -33,7 +33,7 @@ Both netlists are checked for excluded cells when they are written. The SDC file
 Outline and placement
 ---------------------
 
-The block is 2,970.68 um wide and 1,865.92 um high (1.6:1), with its origin at the lower left corner. The core inside it keeps a margin of about 10 um. The LEF has no SYMMETRY statement and the block is placed in orientation N only, because the pins face fixed sides and the supply straps sit at a fixed offset from the origin.
+The block is 2,970.68 um wide and 1,865.92 um high (1.6:1), with its origin at the lower left corner. The origin must lie on the top's met3 track grid (0.68 um in y) and its site grid, so that the pins sit on the top's tracks. At (120, 120) um the router of the scratch top reported every pin off track (DRT-0419), and at (120.06, 119.68) um none. The core inside it keeps a margin of about 10 um. The LEF has no SYMMETRY statement and the block is placed in orientation N only, because the pins face fixed sides and the supply straps sit at a fixed offset from the origin.
 
 The block's met5 supply straps must line up with the top's met5 straps. The top places the block so that its origin lies 24.48 um below the centre line of one of the top's VPWR straps, modulo the pitch of 27.2 um.
 
@@ -135,7 +135,7 @@ Clocks
 - The latency from each clock pin to any flop or macro clock pin must be at most 3.5 ns, with skew within 0.6 ns, at every corner. The top lines up the tracking and position engines against this latency.
 - In shift mode every clock runs at 50 ns with ``scan_en`` and ``scan_mode`` high.
 
-Insertion delay from the block's clock pin to its registers and macros, from the Liberty model of route-2 (an ideal edge at the pin, no OCV derate). The top adds its own driver's delay into the pin.
+Insertion delay from the block's clock pin to its registers and macros, from the Liberty model of route-3 over rising and falling edges (an ideal edge at the pin, no OCV derate). The top adds its own driver's delay into the pin.
 
 .. list-table::
    :header-rows: 1
@@ -145,19 +145,19 @@ Insertion delay from the block's clock pin to its registers and macros, from the
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 2.884 to 3.442
-     - 1.583 to 1.883
-     - 1.047 to 1.254
+     - 2.605 to 3.440
+     - 1.438 to 1.908
+     - 0.947 to 1.254
    * - ``ctl_clk``
-     - 3.290 to 3.426
-     - 1.842 to 1.917
-     - 1.223 to 1.272
+     - 3.160 to 3.328
+     - 1.749 to 1.868
+     - 1.158 to 1.249
    * - ``sym_clk``
-     - 1.437 to 1.567
-     - 0.803 to 0.878
-     - 0.539 to 0.586
+     - 1.461 to 1.544
+     - 0.808 to 0.863
+     - 0.537 to 0.582
 
-The sign-off figures include the buf_2 driver of the block's SDC ahead of the pin, which adds about 0.57 ns at ss. With it the latency is 3.453 to 4.038 ns for ``core_clk`` and 3.693 to 3.836 ns for ``ctl_clk`` at ss, over the 3.5 ns limit, with a skew of 0.585 ns at most (route-2, scripts/check_clock). The block is not signed off on latency.
+The sign-off figures include the buf_2 driver of the block's SDC ahead of the pin, which adds about 0.57 ns at ss. With it the latency is 3.319 to 4.036 ns for ``core_clk`` and 3.643 to 3.734 ns for ``ctl_clk`` at ss, over the 3.5 ns limit, and the skew of ``core_clk`` is 0.717 ns, over the 0.6 ns limit (route-3, scripts/check_clock). The block is not signed off on latency or skew.
 
 Port timing
 -----------
@@ -211,7 +211,9 @@ Liberty model
 
 The model gives each port its clock, setup and hold at the inputs, clock-to-output tables over the load at the outputs, the pin capacitance, and the minimum and maximum insertion delay of each clock. It is written from the functional SDC without its driving cell, in one session for each corner, so that each file holds its own corner's delays. It contains no OCV derate and no clock uncertainty. The top applies its own.
 
-We placed the block in a scratch top with the kit's technology LEF, timed boundary ports with the model, and compared them with flat timing of the routed block under the same constraints (runs/views-1.rst, route-1). With the top's 5% derates applied to the model, clock-to-output at every sampled output agreed with flat timing within 1 ps at ss and ff. The setup and hold arcs of the inputs are timing checks, which the top's cell-delay derate does not scale. They lack the 5% derate of the path inside the block and read up to 0.57 ns (setup) and 0.26 ns (hold) optimistic at ss, and 0.18 ns and 0.09 ns at ff, on the sampled ports. Until the model carries it, the top must keep that margin on NDEC's inputs, or time them flat with the block's netlist and SPEF.
+We placed the block in a scratch top with the kit's technology LEF, timed boundary ports with the model, and compared them with flat timing of the routed block under the same constraints (runs/views-1.rst on route-1, runs/views-2.rst on route-2 and route-3). With the top's 5% derates applied to the model, clock-to-output at every sampled output agreed with flat timing within 1 ps at ss and ff. The setup and hold arcs of the inputs are timing checks, which the top's cell-delay derate does not scale. They lack the 5% derate of the path inside the block, and over all 114 timed inputs of route-3 they read up to 0.644 ns (setup) and 0.314 ns (hold) optimistic at ss, and 0.207 ns and 0.109 ns at ff. Until the model carries it, the top must keep that margin on NDEC's inputs, or time them flat with the block's netlist and SPEF.
+
+The reset pins are bounded in the block's SDC by a maximum delay that ignores clock latency. The model turns that bound into setup arcs with the synchronizer clock's insertion delay already taken off, so they read up to 3.4 ns optimistic at ss (``ctl_rst_n``: 15.121 ns of slack in the model against 11.720 ns flat). The flat slack is above 10.9 ns on every reset pin.
 
 A register in the top that launches into NDEC must be clocked at about NDEC's insertion delay. With the top's clock arriving at the NDEC pin at the same time as at its own register, hold at NDEC's inputs fails by about the insertion delay minus the path inside (up to 2.4 ns at ss in the trial, flat and model alike).
 
@@ -233,11 +235,11 @@ Full scan with ten chains, stitched by placement. A chain never crosses a clock 
    * - Chains
      - Ports
      - Clock
-     - Flops a chain (route-1)
+     - Flops a chain (route-3)
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
-     - 1,124 to 1,125
+     - 1,125
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ctl_clk``
@@ -245,7 +247,7 @@ Full scan with ten chains, stitched by placement. A chain never crosses a clock 
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - ``sym_clk``
-     - 723
+     - 724
 
 ``scan_en`` high selects shift in every scan flop and opens the clock gates through their test enable. ``scan_mode`` high bypasses the reset synchronizers. Both are held high while shifting, and every clock shifts at 20 MHz (50 ns).
 

@@ -204,7 +204,7 @@ Each decoder and the GF engine clock their datapath registers through an ``ndec_
 Floorplan
 ---------
 
-The die is 1.6:1, sized once at RTL freeze so that the synthesized cells and the macros fill 46% of the core. The macros take 2.01 mm2 (eight 479.78 x 397.5 um macros, DEINT and HAS). The synthesis of the frozen RTL before register arrays were kept as words gave 0.489 mm2 of cells (runs/synth-1.rst), so the core area is (0.489 + 2.0135) / 0.46 = 5.440 mm2 and its height the square root of that over 1.6, rounded to rows. That gives a core of 2950.44 x 1844.16 um (6414 sites by 678 rows) and, with the 10 um margin rounded to sites and rows, a die of 2970.68 x 1865.92 um (5.543 mm2). These numbers are fixed in the flow settings, so a later synthesis change moves neither the outline nor the macros and pins. The synthesis that keeps register arrays as words has 0.4867 mm2 of cells, which fills 45.95% of that core. With the pin drivers that the floorplan adds it is 46.01%, the starting utilization that scripts/check_floorplan.tcl reports against the fixed outline.
+The die is 1.6:1, sized once at RTL freeze so that the synthesized cells and the macros fill 46% of the core. The macros take 2.01 mm2 (eight 479.78 x 397.5 um macros, DEINT and HAS). The synthesis of the frozen RTL before register arrays were kept as words gave 0.489 mm2 of cells (runs/synth-1.rst), so the core area is (0.489 + 2.0135) / 0.46 = 5.440 mm2 and its height the square root of that over 1.6, rounded to rows. That gives a core of 2950.44 x 1844.16 um (6414 sites by 678 rows) and, with the 10 um margin rounded to sites and rows, a die of 2970.68 x 1865.92 um (5.543 mm2). These numbers are fixed in the flow settings, so a later synthesis change moves neither the outline nor the macros and pins. The synthesis that keeps register arrays as words and every flop apart has 0.4845 mm2 of cells, which fills 45.91% of that core. With the pin drivers that the floorplan adds it is 45.97%, the starting utilization that scripts/check_floorplan.tcl reports against the fixed outline.
 
 - North row, 50 um from the north core edge, orientation FS so that dout1 and clk1 face south: SURV, APP0, APP1, CHK0, 60 um apart.
 - South row, 50 um from the south core edge, orientation N so that dout1 and clk1 face north: CHK1, APP2, APP3, CHK2, under the north row.

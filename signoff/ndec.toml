@@ -78,9 +78,8 @@ reason = "reset pins are asynchronous and are sampled by two-flop reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sym_in.write_pointer_gray", "u_sym_in.read_pointer_gray", "u_sym_in.write_pointer[4]",
-  "u_sym_in.read_pointer[4]"]
-reason = "Gray-coded FIFO pointers through two-flop synchronizers. The top Gray bit equals the binary pointer's top bit, so synthesis keeps only that flop"
+from = ["u_sym_in.write_pointer_gray", "u_sym_in.read_pointer_gray"]
+reason = "Gray-coded FIFO pointers through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
