@@ -125,7 +125,7 @@ The LEF obstructs li1 and met1 to met4 over the whole outline. On met3 it leaves
 
 Each signal pin carries the gate area (ANTENNAGATEAREA) and the diffusion area (ANTENNADIFFAREA) of the kit's cells that the block joins to it, so that the top's antenna check sees the input buffers, the output drivers and the block's own antenna diodes. The metal inside the block is not given as partial area.
 
-Static IR drop is held to 3% per rail inside the block, as the block's own share, with every SRAM macro counted at 5 mW (an estimate) and the supplies taken at the met5 pins. The block measured 0.045% at 141.5 mW on the testbench's workload (route-1, signoff-1). The top's drop comes on top of the block's and must be budgeted there.
+Static IR drop is held to 3% per rail inside the block, as the block's own share, with every SRAM macro counted at 5 mW (an estimate) and the supplies taken at the met5 pins. The block measured 0.045% at 145.0 mW on the testbench's workload (route-3, signoff-3). The top's drop comes on top of the block's and must be budgeted there.
 
 Clocks
 ------
@@ -264,3 +264,4 @@ Not checked, and estimates
 - SRAM read timing inside the block rests on typical-only Liberty with a 10% derate. Those slacks, and the insertion delays to the macros' clock pins, are estimates.
 - The abstract was read into OpenROAD in the scratch top, and all 213 pins were routed to from outside with no router violation. A GDS of a top with the block merged has not been checked by DRC or LVS.
 - The Liberty model's input checks carry no OCV derate (see "Liberty model"), and there is no model of shift mode.
+- The reset pins' arcs in the Liberty model read up to 3.4 ns optimistic, and the model was tried at ss and ff only (runs/views-2.rst).

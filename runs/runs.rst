@@ -186,3 +186,43 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      - 0.618
      - route-2.rst, signoff-2.rst
+   * - rtl-1
+     - cedcd1b, synthesis variants of u_vit
+     - synthesis, unplaced databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl-1.rst
+   * - ci-6
+     - 659a0bd
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     - 0.488
+     - ci-6.rst
+   * - route-3, signoff-3
+     - 659a0bd (one uninterrupted run), a8a3c42 and 169ef04 (configuration)
+     - GDS and whole sign-off
+     - +0.489
+     - 0
+     - +0.029 (extracted ff)
+     - 0
+     - 0
+     - 0.626
+     - route-3.rst, signoff-3.rst
+   * - views-2
+     - route-2's and route-3's views
+     - scratch top
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-2.rst

@@ -2,42 +2,45 @@
 
 NDEC is the navigation-message decoder of a GNSS receiver SoC. It deinterleaves soft symbols from the tracking engine, decodes Galileo I/NAV, F/NAV and E6-B pages with a K=7 Viterbi decoder and LEO codewords with a 16-lane layered min-sum LDPC decoder, checks CRC-24Q on every page, reassembles HAS messages with a GF(256) row engine, and sends decoded words to the position engine. It is one flat block in sky130hd (sky130_fd_sc_hd on the approved cell list, ten sky130 SRAM macros) at 80 MHz on `core_clk` at ss, 1.60 V, 100 C.
 
-![NDEC: the ten SRAM macros, the placed cells shaded by density, and the core_clk trunk in red (route-2)](runs/layout.png)
+![NDEC: the ten SRAM macros, the placed cells shaded by density, and the core_clk trunk in red (route-3)](runs/layout.png)
 
-The block is **not signed off**. The whole sign-off of the frozen RTL, rebuilt from synthesis (signoff-2), ended SIGNOFF FAIL: setup misses by 0.287 ns on 26 port paths into the message output registers, 214 registers' next states differ from the RTL, the SRAM address pins miss their 0.04 ns slew limit, and scripts/check_clock finds core_clk and ctl_clk over 3.5 ns at ss. Everything else passes, the clock-pin slew at typical, DRC, LVS and the slew and capacitance of every logic net among them. signoff/pending lists each open item with its figure and cause.
+The block is **not signed off**. The whole sign-off of the frozen RTL, rebuilt from synthesis in one uninterrupted `make signoff` from a clean clone (route-3 and signoff-3), ended SIGNOFF FAIL. Setup (+0.489 ns), hold and the register-by-register comparison with the RTL now pass. Still open: ten clock pins at 154.3 ps against the 150 ps bar at tt, the SRAM address pins over their 0.04 ns slew limit, and, in scripts/check_clock, core_clk and ctl_clk over 3.5 ns of latency and core_clk skew over 0.6 ns at ss. The run's other three failures were configuration that the run itself made stale, and they pass on a8a3c42 (runs/signoff-3.rst). Everything else passes, DRC, LVS, IR drop and every function check among them. signoff/pending lists each open item with its figure and cause.
 
 The RTL is frozen at b770820 (doc/plan.rst, "RTL freeze"). Sign-off timing is flat: the block is one level, and every path is timed on the whole extracted layout.
 
 ## Targets and results
 
-Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup uncertainty, unless a row says otherwise. They come from route-2 (runs/route-2.rst), built by `make signoff` from synthesis in a clean clone at a2dbe23 (flow) with the bench of 01e1b09, and judged by signoff-2 (runs/signoff-2.rst). SRAM figures rest on the typical-only Liberty and are estimates.
+Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup uncertainty, unless a row says otherwise. They come from route-3 (runs/route-3.rst), built by `make signoff` from synthesis in a clean clone at 659a0bd and judged by signoff-3 (runs/signoff-3.rst). Rows marked a8a3c42 or 169ef04 are `signoff run --only` on the same build after the configuration fixes of those commits. SRAM figures rest on the typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup and hold, both modes, every corner | slack >= 0 | **missed**: 41 of 42 items; setup -0.287 ns (func, ss) on 26 endpoints, msg_tready to u_out's msg_tdata registers; hold +0.046 ns at ff | a2dbe23, signoff-2 |
-| Hand-off views rebuilt equal to views/ | signoff bar | PASS, 4 of 4 items, on 1764f26 (the run's own commit had no views/ yet) | 1764f26 |
-| Clock latency at every corner | <= 3.5 ns | **missed**: core_clk 3.453 to 4.038 ns, ctl_clk 3.693 to 3.836 ns at ss; 2.221 and 1.485 ns at most at tt and ff | a2dbe23, signoff-2 (scripts/check_clock) |
-| Clock skew | <= 0.6 ns | 0.585 ns at ss, 0.314 at tt, 0.218 at ff (core_clk) | a2dbe23, signoff-2 (scripts/check_clock) |
-| Clock-pin slew at typical, port-register skew | <= 150 ps; signoff bars | PASS on every item: 131.4 ps at worst, port skew 0.254 ns (the check failed only on route-1's pending row, now removed) | a2dbe23, signoff-2 |
-| Slew, capacitance, fanout | Liberty and SDC limits | every logic net passes; **missed** on 91 SRAM address and mask pins, worst 0.0437 ns against 0.04 (DR-13, three attempts) | a2dbe23, signoff-2 |
-| Hold buffers | < 8% of cell area | 47 buffers, 0.08% | a2dbe23, signoff-2 (scripts/check_hold_share.tcl) |
-| Routing, antennas, LVS | no violation | PASS | a2dbe23, signoff-2 |
-| DRC | no violation | PASS, 0 violations (density not checked, the macros are the kit's black boxes) | a2dbe23, signoff-2 |
-| Static IR drop | <= 3% | PASS, with each rail fed over all its met5 pins | a2dbe23, signoff-2 |
-| Outline | 5.50 to 5.56 mm2, 1.6:1, 46% | 2970.68 x 1865.92 um die (5.543 mm2), core 2950.44 x 1844.16 um, 46.01% at the floorplan | a2dbe23, signoff-2 (scripts/check_floorplan.tcl) |
-| Pin sides, macro orientation, chains, layers | as the plan gives | PASS on the final database | a2dbe23, signoff-2 (scripts/check_targets.tcl) |
-| Scan shift through every chain | 10 chains, no domain crossed | PASS, 10 chains, 10,196 flops | a2dbe23, signoff-2 (scripts/scan_shift) |
-| No control output unknown after reset (four-state) | none | PASS on the RTL, the synthesized and the final netlist | a2dbe23, signoff-2 (scripts/xprop_check) |
-| Excluded cells in every netlist | 0 | 0 in the synthesized and the final netlist | a2dbe23, signoff-2 (scripts/check_cells) |
-| Synthesized cells | at most 1.5 times the locked 72,000 | 66,488 | a2dbe23, signoff-2 |
-| Rate-1/2 LDPC codeword, ten iterations | <= 2,000 cycles | 1,348 in the bench's workload run | 01e1b09, signoff-2 |
-| Testbench, coverage | every run passes; 90% lines and branches | 17 of 17 items; 99.14% lines, 98.91% branches | 01e1b09, signoff-2 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (runs/mutants-3.rst) | 01e1b09, signoff-2 |
-| Gate simulation | every run on both netlists | 24 of 24 items | 01e1b09, signoff-2 |
-| Equivalence, structure, crossings | signoff bars | PASS | a2dbe23, signoff-2 |
-| Final netlist against the RTL (rtl) | signoff bar | **missed**: 214 of 10,190 registers' next states differ (route-1: 602 mispaired) | a2dbe23, signoff-2 |
+| Setup and hold, both modes, every corner | slack >= 0 | PASS, 42 of 42 items; setup +0.489 ns (func, ss), hold +0.029 ns (func, ff) | 659a0bd, signoff-3; a8a3c42 |
+| Final netlist against the RTL (rtl) | signoff bar | PASS, 6 of 6 items; every register's next state matches (signoff-2: 214 differed) | 659a0bd, signoff-3; a8a3c42 |
+| Crossings | signoff bar | PASS, 6 of 6 items | a8a3c42, signoff-3 build |
+| Hand-off views rebuilt equal to views/ | signoff bar | PASS, 4 of 4 items | a8a3c42, signoff-3 build |
+| Clock-pin slew at typical | <= 150 ps | **missed**: 10 of 10,205 register clock pins, worst 154.29 ps, on LDPC gated-clock leaves (signoff-2: all passed) | 659a0bd, signoff-3; 169ef04 |
+| Port-register skew | signoff bar | PASS, 0.291 ns | 659a0bd, signoff-3 |
+| Clock latency at every corner | <= 3.5 ns | **missed**: core_clk 3.319 to 4.036 ns, ctl_clk 3.643 to 3.734 ns at ss; 2.241 and 1.474 ns at most at tt and ff | 659a0bd, signoff-3 (scripts/check_clock) |
+| Clock skew | <= 0.6 ns | **missed** at ss: 0.717 ns (core_clk); 0.424 ns at tt, 0.278 ns at ff | 659a0bd, signoff-3 (scripts/check_clock) |
+| Slew, capacitance, fanout | Liberty and SDC limits | every logic net passes; **missed** on 86 SRAM address and mask pins, worst 0.0435 ns against 0.04 (DR-13, three attempts) | 659a0bd, signoff-3 |
+| Hold buffers | < 8% of cell area | 49 buffers, 0.08% | 659a0bd, signoff-3 (scripts/check_hold_share.tcl) |
+| Routing, antennas, LVS | no violation | PASS | 659a0bd, signoff-3 |
+| DRC | no violation | PASS, 0 violations (density not checked, the macros are the kit's black boxes) | 659a0bd, signoff-3 |
+| Static IR drop | <= 3% | PASS, 0.045%, with each rail fed over all its met5 pins | 659a0bd, signoff-3 |
+| Power on the bench's workload | reported | 145.0 mW, of which 82.1 mW the SRAM macros (estimate) | 659a0bd, signoff-3 |
+| Outline | 5.50 to 5.56 mm2, 1.6:1, 46% | 2970.68 x 1865.92 um die (5.543 mm2), core 2950.44 x 1844.16 um, 45.97% at the floorplan | 659a0bd, signoff-3 (scripts/check_floorplan.tcl) |
+| Pin sides, macro orientation, chains, layers | as the plan gives | PASS on the final database | 659a0bd, signoff-3 (scripts/check_targets.tcl) |
+| Scan shift through every chain | 10 chains, no domain crossed | PASS, 10 chains, 10,205 flops | 659a0bd, signoff-3 (scripts/scan_shift) |
+| No control output unknown after reset (four-state) | none | PASS on the RTL, the synthesized and the final netlist | 659a0bd, signoff-3 (scripts/xprop_check) |
+| Excluded cells in every netlist | 0 | 0 in the synthesized and the final netlist | 659a0bd, signoff-3 (scripts/check_cells) |
+| Synthesized cells | at most 1.5 times the locked 72,000 | 65,731 | 659a0bd, signoff-3 |
+| Rate-1/2 LDPC codeword, ten iterations | <= 2,000 cycles | 1,348 in the bench's workload run | 659a0bd, signoff-3 |
+| Testbench, coverage | every run passes; 90% lines and branches | 17 of 17 items; 99.14% lines, 98.91% branches | 659a0bd, signoff-3 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (runs/mutants-3.rst) | 659a0bd, signoff-3 |
+| Gate simulation | every run on both netlists | 24 of 24 items | 659a0bd, signoff-3 |
+| Equivalence, structure | signoff bars | PASS | 659a0bd, signoff-3 |
 
-The clean run took 9,001 s (2 h 30 min) for the flow stages that made the final views (synthesis 86 s, floorplan 64 s, scan 5 s, global placement 129 s, placement 476 s, clock tree 301 s, routing 6,891 s, ECO 787 s, final views 262 s) and 4,797 s (80 min) for the views, the own checks and the sign-off command side by side. It stopped twice on the way and went on from the stage that had changed (runs/route-2.rst), so it is not one uninterrupted run.
+The clean run took 12,364 s (3 h 26 min) as one command: 9,490 s for the flow stages (synthesis 83 s, floorplan 55 s, scan 6 s, global placement 126 s, placement 323 s, clock tree 264 s, routing 6,915 s, ECO 1,565 s, final views 153 s) and 2,874 s for the views, the own checks and the sign-off command side by side.
 
 ## Using the repository
 
@@ -52,7 +55,7 @@ The clean run took 9,001 s (2 h 30 min) for the flow stages that made the final 
 | `make check-faults check-own-faults` | Shows each of the project's own checks failing on a planted fault. |
 | `python3 model/selftest.py` | Self-test of the reference model. |
 
-Each stage reruns only when the content of its inputs changes; the thread count is part of a stage's command, and make uses eight. `make test` took 759 s (13 min) from a clean clone of 01e1b09 with an empty HOME (runs/ci-5.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
+Each stage reruns only when the content of its inputs changes; the thread count is part of a stage's command, and make uses eight. `make test` took 699 s (12 min) from a clean clone of 659a0bd with an empty HOME (runs/ci-6.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
 
 The project's own checks stand beside the sign-off command for what it does not measure: the scan shift through every chain (scripts/scan_shift), the four-state reset simulation in Icarus (scripts/xprop_check), clock latency, skew and tree slew at every corner and mode (scripts/check_clock), the share of hold buffers (scripts/check_hold_share.tcl), the starting utilization (scripts/check_floorplan.tcl), the excluded cells in every netlist (scripts/check_cells) and the floorplan, pin and chain targets (scripts/check_targets.tcl). Each is seen to fail on a planted input in `make check-faults check-own-faults`.
 
