@@ -224,7 +224,7 @@ We budget from the kit's ss tables. A clkinv_8 takes 0.10 ns plus 1.15 ns for ea
 
 - ``core_clk``: the pin is on the west edge at the mid-line. A clkinv_8 root beside it feeds a west node and a spine of clkinv_8 along the mid-line, one at each gap column of the macro rows (about 540 um apart). Each spine node drives the next one and an up and a down inverter beside it, which keep the rib wires off the spine. The ribs reach a node in the band in front of each macro row and one in the outer channel, for the macros' write-side clock pins. The trunk routes on met3 and met4 like the other clock nets. A non-default rule of double spacing stopped the routing stage's incremental global route with a heap underflow (GRT-0183) on a gated-spine net, so the trunk has none.
 - Clock gates: each gate sits at the first gap column at or east of its registers' west end, fed by the spine node one column west, and a gated spine of clkinv_8 runs east from it to the registers' east end. A gate nearer its registers' middle was tried and loaded the feeding spine node with about a millimetre of wire, which made the Viterbi page buffer later.
-- Local trees: the sinks of a node are cut into leaf groups of at most 16 behind a clkinv_8, or 10 behind a clkbuf_8 where the leaf must not invert, and a group wider than 250 um (half-perimeter) is halved. At tt this kept the clock-pin slew at 100 to 135 ps on route-2, but on route-3 ten pins on leaves of the LDPC gated clock reached 154 ps once routed, so leaf loads judged at placement need margin. The leaf drivers are grouped again by six (by ten above clkbuf_8 leaves, whose inputs are light). How many taps a node drives, at most eight, and which leaf cell it uses, are chosen from the table model above as the tree whose latest sink is earliest, counting the node's own load.
+- Local trees: the sinks of a node are cut into leaf groups of at most 16 behind a clkinv_8, or 10 behind a clkbuf_8 where the leaf must not invert, and a group wider than 250 um (half-perimeter) is halved. At tt this kept the clock-pin slew at 100 to 135 ps on route-2, but on route-3 the ten pins of one clkbuf_8 leaf of the LDPC gated clock reached 154 ps once routed, so leaf loads judged at placement need margin. The leaf drivers are grouped again by six (by ten above clkbuf_8 leaves, whose inputs are light). How many taps a node drives, at most eight, and which leaf cell it uses, are chosen from the table model above as the tree whose latest sink is earliest, counting the node's own load.
 - Balance: delay cells in front of early taps bring the latest sink of each tap to 0.3 ns before the latest sink of all, and a pad may pass its target by at most 0.3 of its step. Pads lighten the nodes above them, so the late unpadded taps come in earlier and the target sets the latency: the tree builds at 3.77 to 4.20 ns with placement parasitics, against 4.08 to 4.47 ns when lined up with the latest sink. The sinks around the west node hang on a local node beside it, so that each of their taps is balanced on its own rather than as one tap 0.31 ns wide.
 - ``ctl_clk`` is balanced to ``core_clk``'s mean latency, because ctl and core paths are timed together. ``sym_clk`` is local to the input stage.
 

@@ -111,4 +111,4 @@ Clock latency and skew on the extracted layout (scripts/check_clock; shift mode 
      - 1.098 to 1.148, skew 0.050
      - 0.743 to 0.778, skew 0.035
 
-Against signoff-2, setup and the rtl check are closed, and the run is one uninterrupted command. Two clock figures got worse on the new placement. The core_clk skew at ss rose from 0.585 to 0.717 ns, because the earliest sinks (the Viterbi trellis) came out 0.37 ns earlier on the extracted layout than the clock-tree stage estimated, and the taps are balanced on those estimates. Ten clock pins of the LDPC gated clock went over 150 ps at tt, on leaves sized on placement estimates, one of them carrying a post-route antenna diode. Neither was repaired on the routed tree. Still open: the latency, the skew, those ten clock pins and the SRAM pin slew. Not checked: metal density, the SRAMs' insides (the kit's black boxes) and IR drop with real bump positions.
+Against signoff-2, setup and the rtl check are closed, and the run is one uninterrupted command. Two clock figures got worse on the new placement. The core_clk skew at ss rose from 0.585 to 0.717 ns, because the earliest sinks (the Viterbi trellis) came out 0.37 ns earlier on the extracted layout than the clock-tree stage estimated, and the taps are balanced on those estimates. Ten clock pins of the LDPC gated clock went over 150 ps at tt. They are all the flops of one clkbuf_8 leaf (``core_clk_gate_u_ldpc_gated_clk_1_tap_1_5_4``), whose net also carries a post-route antenna diode, and the driver's own output slew is 153.9 ps, so the leaf's load, sized on placement estimates, is too large for a clkbuf_8. Neither was repaired on the routed tree. Still open: the latency, the skew, those ten clock pins and the SRAM pin slew. Not checked: metal density, the SRAMs' insides (the kit's black boxes) and IR drop with real bump positions.

@@ -18,7 +18,7 @@ Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup
 | Final netlist against the RTL (rtl) | signoff bar | PASS, 6 of 6 items; every register's next state matches (signoff-2: 214 differed) | 659a0bd, signoff-3; a8a3c42 |
 | Crossings | signoff bar | PASS, 6 of 6 items | a8a3c42, signoff-3 build |
 | Hand-off views rebuilt equal to views/ | signoff bar | PASS, 4 of 4 items | a8a3c42, signoff-3 build |
-| Clock-pin slew at typical | <= 150 ps | **missed**: 10 of 10,205 register clock pins, worst 154.29 ps, on LDPC gated-clock leaves (signoff-2: all passed) | 659a0bd, signoff-3; 169ef04 |
+| Clock-pin slew at typical | <= 150 ps | **missed**: 10 of 10,205 register clock pins, worst 154.29 ps, all on one clkbuf_8 leaf of the LDPC gated clock (signoff-2: all passed) | 659a0bd, signoff-3; 169ef04 |
 | Port-register skew | signoff bar | PASS, 0.291 ns | 659a0bd, signoff-3 |
 | Clock latency at every corner | <= 3.5 ns | **missed**: core_clk 3.319 to 4.036 ns, ctl_clk 3.643 to 3.734 ns at ss; 2.241 and 1.474 ns at most at tt and ff | 659a0bd, signoff-3 (scripts/check_clock) |
 | Clock skew | <= 0.6 ns | **missed** at ss: 0.717 ns (core_clk); 0.424 ns at tt, 0.278 ns at ff | 659a0bd, signoff-3 (scripts/check_clock) |
