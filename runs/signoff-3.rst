@@ -8,7 +8,7 @@ signoff-3: one uninterrupted clean run, synthesis to verdict
    SIGNOFF FAIL ndec (not signed off): 23 passed; failed: rtl, crossings, slack, clocks, rebuilt;
      open: electrical; not applicable: lock, frozen, levels, faults, record
 
-Three of the five failures are configuration that the run itself made stale. The rtl and slack checks pass every measured item and fail only because their pending rows from signoff-2 no longer cover a failure. The crossings entry named two pointer bits that the keep attribute of 659a0bd turned back into their own Gray flops. The committed views were route-2's. a8a3c42 removes the two rows, drops the two names and commits route-3's views. On that commit ``signoff run signoff/ndec.toml --only crossings,rtl,slack,rebuilt`` on the same build passed all four checks (rebuilt 4 of 4, crossings 6 of 6, rtl 6 of 6, slack 42 of 42). With the clocks row of 169ef04, ``--only clocks,electrical`` leaves both open, with the figures below.
+Four of the five failures are configuration that the run itself made stale. The rtl and slack checks pass every measured item and fail only because their pending rows from signoff-2 no longer cover a failure. The crossings entry named two pointer bits that the keep attribute of 659a0bd turned back into their own Gray flops. The committed views were route-2's. a8a3c42 removes the two rows, drops the two names and commits route-3's views. On that commit ``signoff run signoff/ndec.toml --only crossings,rtl,slack,rebuilt`` on the same build passed all four checks (rebuilt 4 of 4, crossings 6 of 6, rtl 6 of 6, slack 42 of 42). With the clocks row of 169ef04, ``--only clocks,electrical`` leaves both open, with the figures below.
 
 Sign-off checks
 ---------------

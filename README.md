@@ -4,7 +4,7 @@ NDEC is the navigation-message decoder of a GNSS receiver SoC. It deinterleaves 
 
 ![NDEC: the ten SRAM macros, the placed cells shaded by density, and the core_clk trunk in red (route-3)](runs/layout.png)
 
-The block is **not signed off**. The whole sign-off of the frozen RTL, rebuilt from synthesis in one uninterrupted `make signoff` from a clean clone (route-3 and signoff-3), ended SIGNOFF FAIL. Setup (+0.489 ns), hold and the register-by-register comparison with the RTL now pass. Still open: ten clock pins at 154.3 ps against the 150 ps bar at tt, the SRAM address pins over their 0.04 ns slew limit, and, in scripts/check_clock, core_clk and ctl_clk over 3.5 ns of latency and core_clk skew over 0.6 ns at ss. The run's other three failures were configuration that the run itself made stale, and they pass on a8a3c42 (runs/signoff-3.rst). Everything else passes, DRC, LVS, IR drop and every function check among them. signoff/pending lists each open item with its figure and cause.
+The block is **not signed off**. The whole sign-off of the frozen RTL, rebuilt from synthesis in one uninterrupted `make signoff` from a clean clone (route-3 and signoff-3), ended SIGNOFF FAIL. Setup (+0.489 ns), hold and the register-by-register comparison with the RTL now pass. Still open: ten clock pins at 154.3 ps against the 150 ps bar at tt, the SRAM address pins over their 0.04 ns slew limit, and, in scripts/check_clock, core_clk and ctl_clk over 3.5 ns of latency and core_clk skew over 0.6 ns at ss. Four of the run's five failed checks were configuration that the run itself made stale (two pending rows, a crossings entry and the committed views), and they pass on a8a3c42 (runs/signoff-3.rst). Everything else passes, DRC, LVS, IR drop and every function check among them. signoff/pending lists each open item with its figure and cause.
 
 The RTL is frozen at b770820 (doc/plan.rst, "RTL freeze"). Sign-off timing is flat: the block is one level, and every path is timed on the whole extracted layout.
 
