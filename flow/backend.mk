@@ -28,7 +28,8 @@ route: cts
 # Timing repair on extracted parasitics, with the changed nets routed again.
 eco: route
 	@$(STAGE) eco --dir $(BUILD)/eco \
-	  --inputs $(BUILD)/route/ndec.odb $(SETUP) $(SDC) flow/eco.tcl $(KIT_VIEWS) \
+	  --inputs $(BUILD)/route/ndec.odb $(SETUP) $(SDC) flow/eco.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
+	    $(KIT_VIEWS) \
 	  --settings $(COMMON_SETTINGS) --outputs $(BUILD)/eco/ndec.odb \
 	  -- env THREADS=$(BACKEND_THREADS) IN_DB=$(BUILD)/route/ndec.odb OUT_DB=$(BUILD)/eco/ndec.odb SDC=$(SDC) \
 	    ECO_DIR=$(BUILD)/eco REPORTS=$(BUILD)/eco $(BACKEND_OPENROAD) flow/eco.tcl

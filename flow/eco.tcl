@@ -1,5 +1,38 @@
-source flow/setup.tcl
 set eco $::env(ECO_DIR)
+
+# CLOCK-PIN SLEW AT TT
+# The sign-off holds every register clock pin to 150 ps at tt, a corner the
+# flow does not time, so this session lists the leaves that come within
+# 10 ps of it on the routed layout.
+if {[info exists ::env(LEAF_SLEW)]} {
+  read_db $::env(IN_DB)
+  define_corners tt
+  read_liberty -corner tt $::env(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+  foreach lib [lsort [glob $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_TT_1p8V_25C.lib]] {
+    read_liberty -corner tt $lib
+  }
+  read_sdc $::env(SDC)
+  read_spef -corner tt $eco/routed_tt.spef
+  set_propagated_clock [all_clocks]
+  set leaves {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set slew [get_property $pin slew_max_rise]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {$slew > 0.140 && (![dict exists $leaves $net] || [dict get $leaves $net] < $slew)} {
+      dict set leaves $net $slew
+    }
+  }
+  set handle [open $eco/slow_leaves.txt w]
+  dict for {net slew} $leaves {
+    puts $handle [list $net $slew]
+    puts [format "eco: leaf %s at %.1f ps at tt" $net [expr {1000 * $slew}]]
+  }
+  close $handle
+  exit
+}
+
+source flow/setup.tcl
 
 # PARASITICS OF ONE CORNER
 # The script runs itself once for each extraction corner, because OpenRCX
@@ -13,11 +46,14 @@ if {[info exists ::env(EXTRACT_CORNER)]} {
   exit
 }
 
-foreach {corner rules} {ss max ff min} {
+foreach {corner rules} {ss max ff min tt nom} {
   set ::env(EXTRACT_CORNER) [list $corner $rules]
   exec openroad -no_init -no_splash -threads $::env(THREADS) -exit [info script] >@ stdout 2>@ stderr
 }
 unset ::env(EXTRACT_CORNER)
+set ::env(LEAF_SLEW) 1
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit [info script] >@ stdout 2>@ stderr
+unset ::env(LEAF_SLEW)
 
 read_db $::env(IN_DB)
 apply_design_settings
@@ -59,6 +95,96 @@ foreach net [$block getNets] {
 # repaired too, on placement estimates with margins that cover the extracted
 # wire, about 1.25 times the estimate on the first routed layout.
 global_route -start_incremental
+
+# CLOCK ECO
+# The taps were balanced on placement estimates, which miss the extracted
+# arrival by 0.04 to 0.59 ns depending on the subtree, so the skew is
+# settled here on the extracted layout. A leaf whose earliest sink is more
+# than 0.5 ns ahead of the latest sink gets clkbuf_2 pads in front of its
+# driver until it is within 0.45 ns. Each pad's gain is its delay from the
+# kit's ss tables less what the driver gains from the pad's sharper slew.
+# A leaf listed as slow at tt gets a second driver for half its sinks.
+source flow/clock_trunk.tcl
+source flow/clock_balance.tcl
+
+proc pad_gain {count slew cell} {
+  set load_delay [expr {$cell eq "clkinv_8" ? 0.29 : 0.196}]
+  set out [expr {$cell eq "clkinv_8" ? 0.19 : 0.066}]
+  set delay 0.0
+  set input $slew
+  for {set pad 1} {$pad < $count} {incr pad} {
+    set delay [expr {$delay + 0.19 + 0.43 * ($input - 0.1)}]
+    set input 0.066
+  }
+  expr {$delay + $load_delay + 0.43 * ($input - 0.1) - 0.46 * ($slew - $out)}
+}
+
+set windows {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
+  set arrival [get_property $pin arrival_max_rise]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {![dict exists $windows $net]} {
+    dict set windows $net [list $arrival $arrival]
+  } else {
+    lassign [dict get $windows $net] early late
+    dict set windows $net [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap {net window} $windows {lindex $window 1}]]
+set earliest [tcl::mathfunc::min {*}[lmap {net window} $windows {lindex $window 0}]]
+puts [format "eco: core_clk %.3f to %.3f ns at ss before the clock ECO" $earliest $latest]
+
+set padded 0
+set pads 0
+dict for {name window} $windows {
+  lassign $window early late
+  if {$early >= $latest - 0.5} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name in the database" }
+  set driver [net_driver $net]
+  set cell [string map {sky130_fd_sc_hd__ ""} [[$driver getMaster] getName]]
+  if {$cell ni {clkinv_8 clkbuf_8}} {
+    puts "eco: leaf $name is driven by $cell, not padded"
+    continue
+  }
+  set input [input_of $driver]
+  set slew [get_property [get_pins [$input getName /]] slew_max_rise]
+  set count 1
+  while {$count < 3 && $early + [pad_gain $count $slew $cell] < $latest - 0.45} { incr count }
+  while {$count > 1 && $late + [pad_gain $count $slew $cell] > $latest - 0.02} { incr count -1 }
+  lassign [$driver getLocation] x y
+  for {set pad 1} {$pad <= $count} {incr pad} {
+    set pad_net [clock_cell [$driver getName]_skew_$pad clkbuf_2 [microns $x] [microns $y] [$input getNet]]
+    move_sink $input $pad_net
+  }
+  incr padded
+  incr pads $count
+  puts [format "  leaf %s %.3f to %.3f ns, %d pads of about %.3f ns" $name $early $late $count \
+    [pad_gain $count $slew $cell]]
+}
+puts "eco: $padded leaves padded with $pads clkbuf_2"
+
+set handle [open $eco/slow_leaves.txt]
+set slow [split [string trim [read $handle]] "\n"]
+close $handle
+foreach line $slow {
+  if {$line eq ""} continue
+  set net [$block findNet [lindex $line 0]]
+  set driver [net_driver $net]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list {*}[pin_point $iterm] $iterm]
+    }
+  }
+  lassign [split_points $sinks 1 2] kept moved
+  lassign [middle_of $moved] x y
+  set cell [string map {sky130_fd_sc_hd__ ""} [[$driver getMaster] getName]]
+  set split [clock_cell [$driver getName]_split $cell $x $y [[input_of $driver] getNet]]
+  foreach sink $moved { move_sink [lindex $sink 2] $split }
+  puts "eco: leaf [lindex $line 0] split, [llength $moved] of [llength $sinks] sinks to a second $cell"
+}
+
 if {[catch {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 75} message]} {
   puts "eco: setup repair stopped: $message"
 }
