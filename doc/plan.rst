@@ -224,11 +224,12 @@ We budget from the kit's ss tables. A clkinv_8 takes 0.10 ns plus 1.15 ns for ea
 
 - ``core_clk``: the pin is on the west edge at the mid-line. A clkinv_8 root beside it feeds a west node and a spine of clkinv_8 along the mid-line, one at each gap column of the macro rows (about 540 um apart). Each spine node drives the next one and an up and a down inverter beside it, which keep the rib wires off the spine. The ribs reach a node in the band in front of each macro row and one in the outer channel, for the macros' write-side clock pins. The trunk routes on met3 and met4 like the other clock nets. A non-default rule of double spacing stopped the routing stage's incremental global route with a heap underflow (GRT-0183) on a gated-spine net, so the trunk has none.
 - Clock gates: each gate sits at the first gap column at or east of its registers' west end, fed by the spine node one column west, and a gated spine of clkinv_8 runs east from it to the registers' east end. A gate nearer its registers' middle was tried and loaded the feeding spine node with about a millimetre of wire, which made the Viterbi page buffer later.
-- Local trees: the sinks of a node are cut into leaf groups of at most 16 behind a clkinv_8, or 10 behind a clkbuf_8 where the leaf must not invert, and a group wider than 250 um (half-perimeter) is halved. At tt this kept the clock-pin slew at 100 to 135 ps on route-2, but on route-3 the ten pins of one clkbuf_8 leaf of the LDPC gated clock reached 154 ps once routed, so leaf loads judged at placement need margin. The leaf drivers are grouped again by six (by ten above clkbuf_8 leaves, whose inputs are light). How many taps a node drives, at most eight, and which leaf cell it uses, are chosen from the table model above as the tree whose latest sink is earliest, counting the node's own load.
+- Local trees: the sinks of a node are cut into leaf groups of at most 16 behind a clkinv_8, or 10 behind a clkbuf_8 where the leaf must not invert, and a group wider than 250 um (half-perimeter) is halved. At tt this kept the clock-pin slew at 100 to 135 ps on route-2, but on route-3 the ten pins of one clkbuf_8 leaf of the LDPC gated clock reached 154 ps once routed, so leaf loads judged at placement need margin. The ECO stage therefore extracts tt too and gives any leaf over 140 ps a second driver of the same cell for half its sinks. The leaf drivers are grouped again by six (by ten above clkbuf_8 leaves, whose inputs are light). How many taps a node drives, at most eight, and which leaf cell it uses, are chosen from the table model above as the tree whose latest sink is earliest, counting the node's own load.
 - Balance: delay cells in front of early taps bring the latest sink of each tap to 0.3 ns before the latest sink of all, and a pad may pass its target by at most 0.3 of its step. Pads lighten the nodes above them, so the late unpadded taps come in earlier and the target sets the latency: the tree builds at 3.77 to 4.20 ns with placement parasitics, against 4.08 to 4.47 ns when lined up with the latest sink. The sinks around the west node hang on a local node beside it, so that each of their taps is balanced on its own rather than as one tap 0.31 ns wide.
+- Balance on the routed layout: placement estimates miss the extracted arrival by 0.04 to 0.59 ns depending on the subtree (about 0.1 ns on the LDPC gated tree, which holds the latest sinks, and 0.3 to 0.5 ns on the Viterbi and west subtrees, which hold the earliest), so the tree-stage balance cannot hold 0.6 ns by itself. route-3 came out at 0.717 ns. The ECO stage reads the extracted ss arrivals and puts one to three clkbuf_2 in front of every leaf whose earliest sink is more than 0.5 ns ahead of the latest, enough to bring it within 0.45 ns. Each pad is counted at its table delay less what the leaf driver gains from the sharper slew. On route-3 this took 112 pads on 106 leaves and gave 0.560 ns (runs/eco-3.rst).
 - ``ctl_clk`` is balanced to ``core_clk``'s mean latency, because ctl and core paths are timed together. ``sym_clk`` is local to the input stage.
 
-The binding paths at ss are the far ends of the gated trees and the north-east band, about 2.2 mm of tree from the pin: the root with the port's buf_2 takes 0.66 ns, four spine or gated-spine stages 1.5 to 1.8 ns, the gate 0.5 ns and the local tree 1.1 to 1.4 ns. With placement parasitics that is 3.8 to 4.3 ns, and route-1 came out 0.25 to 0.6 ns earlier once extracted. The budget therefore does not close 3.5 ns with this cell set and floorplan: with clkinv_8 as the strongest clock cell, a trunk stage costs 0.6 to 0.75 ns a mm, and the farthest sinks need about 2.5 mm of trunk. The latency limit stays a listed miss until a structure with fewer stages, or a stronger allowed cell, is found.
+The binding paths at ss are the far ends of the gated trees and the north-east band, about 2.2 mm of tree from the pin: the root with the port's buf_2 takes 0.66 ns, four spine or gated-spine stages 1.5 to 1.8 ns, the gate 0.5 ns and the local tree 1.1 to 1.4 ns. With placement parasitics that is 3.8 to 4.3 ns, and route-1 came out 0.25 to 0.6 ns earlier once extracted. The budget therefore does not close 3.5 ns with this cell set and floorplan: with clkinv_8 as the strongest clock cell, a trunk stage costs 0.6 to 0.75 ns a mm, and the farthest sinks need about 2.5 mm of trunk. A third design (runs/cts-3.rst) replaced the gated spines with stars of one load a wire and dropped the last spine node. It reached 3.465 to 3.921 ns at the tree stage, 0.26 ns earlier than the current tree, but 3.394 to 4.715 ns at global route, because the last column's up inverter, left without its spine node, drove two band nodes over 843 um. Even where it held, the LDPC gate alone drives about 1,900 registers over 1.3 mm and would stay near 3.8 ns. The latency limit stays a listed miss. The remaining lever is a cloned LDPC gate, which changes the netlist.
 
 Power
 -----

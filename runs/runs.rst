@@ -226,3 +226,23 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - views-2.rst
+   * - cts-3
+     - a0ffa2a with runs/cts-3.diff, route-3's placement
+     - clock tree, twelve variants; global route of the best
+     - +0.089 (best variant, placement parasitics); +0.156 at global route
+     - 0
+     - +0.029; -0.248 at global route
+     - not read
+     - not routed
+     -
+     - cts-3.rst
+   * - eco-3
+     - a0ffa2a on route-3's routed database
+     - clock ECO, final views
+     - +0.489 (extracted)
+     - 0
+     - +0.030 (extracted ff)
+     -
+     - 0
+     -
+     - eco-3.rst
