@@ -1,7 +1,7 @@
 NDEC integration notes
 ======================
 
-NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-3 come from the database of the whole sign-off run (runs/route-3.rst, runs/signoff-3.rst), and those marked route-2 from the run before it (runs/route-2.rst, runs/signoff-2.rst). Figures marked route-1 come from the earlier route-1 database (runs/route-1.rst, runs/views-1.rst) and have not been measured again. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
+NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-4 come from the database of the last whole sign-off run (runs/route-4.rst, runs/signoff-4.rst). route-4 is route-3's layout with 112 clock pads and one leaf driver added by the ECO stage, so the figures marked route-3 (runs/route-3.rst, runs/signoff-3.rst) still describe everything outside the clock tree. Those marked route-2 come from the run before it (runs/route-2.rst, runs/signoff-2.rst). Figures marked route-1 come from the earlier route-1 database (runs/route-1.rst, runs/views-1.rst) and have not been measured again. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
 
 Hand-off views
 --------------
@@ -125,7 +125,7 @@ The LEF obstructs li1 and met1 to met4 over the whole outline. On met3 it leaves
 
 Each signal pin carries the gate area (ANTENNAGATEAREA) and the diffusion area (ANTENNADIFFAREA) of the kit's cells that the block joins to it, so that the top's antenna check sees the input buffers, the output drivers and the block's own antenna diodes. The metal inside the block is not given as partial area.
 
-Static IR drop is held to 3% per rail inside the block, as the block's own share, with every SRAM macro counted at 5 mW (an estimate) and the supplies taken at the met5 pins. The block measured 0.045% at 145.0 mW on the testbench's workload (route-3, signoff-3). The top's drop comes on top of the block's and must be budgeted there.
+Static IR drop is held to 3% per rail inside the block, as the block's own share, with every SRAM macro counted at 5 mW (an estimate) and the supplies taken at the met5 pins. The block measured 0.045% at 145.2 mW on the testbench's workload (route-4, signoff-4). The top's drop comes on top of the block's and must be budgeted there.
 
 Clocks
 ------
@@ -135,7 +135,7 @@ Clocks
 - The latency from each clock pin to any flop or macro clock pin must be at most 3.5 ns, with skew within 0.6 ns, at every corner. The top lines up the tracking and position engines against this latency.
 - In shift mode every clock runs at 50 ns with ``scan_en`` and ``scan_mode`` high.
 
-Insertion delay from the block's clock pin to its registers and macros, from the Liberty model of route-3 over rising and falling edges (an ideal edge at the pin, no OCV derate). The top adds its own driver's delay into the pin.
+Insertion delay from the block's clock pin to its registers and macros, from the Liberty model of route-4 over rising and falling edges (an ideal edge at the pin, no OCV derate). The top adds its own driver's delay into the pin.
 
 .. list-table::
    :header-rows: 1
@@ -145,19 +145,19 @@ Insertion delay from the block's clock pin to its registers and macros, from the
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 2.605 to 3.440
-     - 1.438 to 1.908
-     - 0.947 to 1.254
+     - 2.841 to 3.439
+     - 1.583 to 1.908
+     - 1.042 to 1.254
    * - ``ctl_clk``
-     - 3.160 to 3.328
-     - 1.749 to 1.868
-     - 1.158 to 1.249
+     - 3.163 to 3.331
+     - 1.750 to 1.870
+     - 1.159 to 1.249
    * - ``sym_clk``
-     - 1.461 to 1.544
+     - 1.460 to 1.544
      - 0.808 to 0.863
      - 0.537 to 0.582
 
-The sign-off figures include the buf_2 driver of the block's SDC ahead of the pin, which adds about 0.57 ns at ss. With it the latency is 3.319 to 4.036 ns for ``core_clk`` and 3.643 to 3.734 ns for ``ctl_clk`` at ss, over the 3.5 ns limit, and the skew of ``core_clk`` is 0.717 ns, over the 0.6 ns limit (route-3, scripts/check_clock). The block is not signed off on latency or skew.
+The sign-off figures include the buf_2 driver of the block's SDC ahead of the pin, which adds about 0.57 ns at ss. With it the latency is 3.475 to 4.035 ns for ``core_clk`` and 3.647 to 3.737 ns for ``ctl_clk`` at ss, over the 3.5 ns limit, and the skew of ``core_clk`` is 0.560 ns, within the 0.6 ns limit (route-4, scripts/check_clock). The block is not signed off on latency.
 
 Port timing
 -----------

@@ -229,7 +229,7 @@ We budget from the kit's ss tables. A clkinv_8 takes 0.10 ns plus 1.15 ns for ea
 - Balance on the routed layout: placement estimates miss the extracted arrival by 0.04 to 0.59 ns depending on the subtree (about 0.1 ns on the LDPC gated tree, which holds the latest sinks, and 0.3 to 0.5 ns on the Viterbi and west subtrees, which hold the earliest), so the tree-stage balance cannot hold 0.6 ns by itself. route-3 came out at 0.717 ns. The ECO stage reads the extracted ss arrivals and puts one to three clkbuf_2 in front of every leaf whose earliest sink is more than 0.5 ns ahead of the latest, enough to bring it within 0.45 ns. Each pad is counted at its table delay less what the leaf driver gains from the sharper slew. On route-3 this took 112 pads on 106 leaves and gave 0.560 ns (runs/eco-3.rst).
 - ``ctl_clk`` is balanced to ``core_clk``'s mean latency, because ctl and core paths are timed together. ``sym_clk`` is local to the input stage.
 
-The binding paths at ss are the far ends of the gated trees and the north-east band, about 2.2 mm of tree from the pin: the root with the port's buf_2 takes 0.66 ns, four spine or gated-spine stages 1.5 to 1.8 ns, the gate 0.5 ns and the local tree 1.1 to 1.4 ns. With placement parasitics that is 3.8 to 4.3 ns, and route-1 came out 0.25 to 0.6 ns earlier once extracted. The budget therefore does not close 3.5 ns with this cell set and floorplan: with clkinv_8 as the strongest clock cell, a trunk stage costs 0.6 to 0.75 ns a mm, and the farthest sinks need about 2.5 mm of trunk. A third design (runs/cts-3.rst) replaced the gated spines with stars of one load a wire and dropped the last spine node. It reached 3.465 to 3.921 ns at the tree stage, 0.26 ns earlier than the current tree, but 3.394 to 4.715 ns at global route, because the last column's up inverter, left without its spine node, drove two band nodes over 843 um. Even where it held, the LDPC gate alone drives about 1,900 registers over 1.3 mm and would stay near 3.8 ns. The latency limit stays a listed miss. The remaining lever is a cloned LDPC gate, which changes the netlist.
+The binding paths at ss are the far ends of the gated trees and the north-east band, about 2.2 mm of tree from the pin: the root with the port's buf_2 takes 0.66 ns, four spine or gated-spine stages 1.5 to 1.8 ns, the gate 0.5 ns and the local tree 1.1 to 1.4 ns. With placement parasitics that is 3.8 to 4.3 ns, and route-1 came out 0.25 to 0.6 ns earlier once extracted. The budget therefore does not close 3.5 ns with this cell set and floorplan: with clkinv_8 as the strongest clock cell, a trunk stage costs 0.6 to 0.75 ns a mm, and the farthest sinks need about 2.5 mm of trunk. A third design (runs/cts-3.rst) replaced the gated spines with stars of one load a wire and dropped the last spine node. It reached 3.465 to 3.921 ns at the tree stage, 0.26 ns earlier than the current tree, but 3.394 to 4.715 ns at global route, because the last column's up inverter, left without its spine node, drove two band nodes over 843 um. With that node kept it gave 3.560 to 4.101 ns at global route, 0.08 ns better than the current tree. Even where it held, the LDPC gate alone drives about 1,900 registers over 1.3 mm and would stay near 3.8 ns. The latency limit stays a listed miss. The remaining lever is a cloned LDPC gate, which changes the netlist.
 
 Power
 -----

@@ -67,4 +67,6 @@ The best tree was then taken through the routing stage's global route and repair
    route: ctl_clk latency 3.580 to 3.661 ns at ss, skew 0.081 ns
    route: global route, setup wns 0.156 tns 0.000, hold wns -0.248 tns -1.050 ns
 
-The 700 latest sinks (4.4 to 4.7 ns) hang on the up inverter of the last column, which lost its spine node. That inverter now drives the north band node and the north-east band node over 843 um (half-perimeter) and hands on 0.87 ns of slew with global-route parasitics, where placement estimates had shown about half that. The run was stopped before detailed routing, and the design was not taken into the flow. A fourth design would keep a node at the last column for that wire and keep the gated stars. Cutting the LDPC subtree below 3.5 ns still needs the gate cloned. Two more points stay open. First, the skew on an extracted layout, which grew by 0.23 ns from the clock-tree stage on route-3. Second, a slew and capacitance miss at the clock-tree stage that moved from the LDPC gate's enable net to the HAS buffer gate's enable net (1.62 ns against 1.50 ns).
+The 700 latest sinks (4.4 to 4.7 ns) hang on the up inverter of the last column, which lost its spine node. That inverter now drives the north band node and the north-east band node over 843 um (half-perimeter) and hands on 0.87 ns of slew with global-route parasitics, where placement estimates had shown about half that. The run was stopped before detailed routing, and the design was not taken into the flow.
+
+The same design with the spine node of the last column kept, as the current tree has it, was taken through the same two stages. It gave 3.611 to 4.036 ns (skew 0.425 ns) at the clock-tree stage and 3.560 to 4.101 ns (skew 0.541 ns) at global route, with setup at +0.045 ns, against 3.607 to 4.183 ns and +0.156 ns for route-3's tree. The gated stars therefore gain only about 0.08 ns once the wires are routed, and they cost setup margin. Cutting the LDPC subtree below 3.5 ns still needs the gate cloned. Two more points stay open. First, the skew on an extracted layout, which grew by 0.23 ns from the clock-tree stage on route-3. Second, a slew and capacitance miss at the clock-tree stage that moved from the LDPC gate's enable net to the HAS buffer gate's enable net (1.62 ns against 1.50 ns).

@@ -246,3 +246,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      -
      - eco-3.rst
+   * - route-4, signoff-4
+     - 8e62fa8 (one uninterrupted run)
+     - GDS and whole sign-off
+     - +0.489
+     - 0
+     - +0.030 (extracted ff)
+     - 0
+     - 0
+     - 0.626
+     - route-4.rst, signoff-4.rst

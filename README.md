@@ -2,45 +2,44 @@
 
 NDEC is the navigation-message decoder of a GNSS receiver SoC. It deinterleaves soft symbols from the tracking engine, decodes Galileo I/NAV, F/NAV and E6-B pages with a K=7 Viterbi decoder and LEO codewords with a 16-lane layered min-sum LDPC decoder, checks CRC-24Q on every page, reassembles HAS messages with a GF(256) row engine, and sends decoded words to the position engine. It is one flat block in sky130hd (sky130_fd_sc_hd on the approved cell list, ten sky130 SRAM macros) at 80 MHz on `core_clk` at ss, 1.60 V, 100 C.
 
-![NDEC: the ten SRAM macros, the placed cells shaded by density, and the core_clk trunk in red (route-3)](runs/layout.png)
+![NDEC: the ten SRAM macros, the placed cells shaded by density, and the core_clk trunk in red (route-4)](runs/layout.png)
 
-The block is **not signed off**. The whole sign-off of the frozen RTL, rebuilt from synthesis in one uninterrupted `make signoff` from a clean clone (route-3 and signoff-3), ended SIGNOFF FAIL. Setup (+0.489 ns), hold and the register-by-register comparison with the RTL now pass. Still open: ten clock pins at 154.3 ps against the 150 ps bar at tt, the SRAM address pins over their 0.04 ns slew limit, and, in scripts/check_clock, core_clk and ctl_clk over 3.5 ns of latency and core_clk skew over 0.6 ns at ss. Four of the run's five failed checks were configuration that the run itself made stale (two pending rows, a crossings entry and the committed views), and they pass on a8a3c42 (runs/signoff-3.rst). Everything else passes, DRC, LVS, IR drop and every function check among them. signoff/pending lists each open item with its figure and cause.
+The block is **not signed off**. The whole sign-off of the frozen RTL, rebuilt from synthesis in one uninterrupted `make signoff` from a clean clone of 8e62fa8 (route-4 and signoff-4), ended SIGNOFF OPEN with 28 checks passed: every check passes except the electrical check, whose failing items, the SRAM address and mask pins over their 0.04 ns slew limit in both modes, stand in the pending list. The clock ECO of a0ffa2a closed the core_clk skew (0.560 ns against 0.6) and the clock-pin slew at tt (140.97 ps against 150). Still open besides the SRAM pins is the clock latency in scripts/check_clock: core_clk and ctl_clk reach 4.035 and 3.737 ns at ss against 3.5 ns, after three tree designs (doc/plan.rst, "Clocks"). signoff/pending lists each open item with its figure and cause, and release 1.0 is not cut while they stand.
 
 The RTL is frozen at b770820 (doc/plan.rst, "RTL freeze"). Sign-off timing is flat: the block is one level, and every path is timed on the whole extracted layout.
 
 ## Targets and results
 
-Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup uncertainty, unless a row says otherwise. They come from route-3 (runs/route-3.rst), built by `make signoff` from synthesis in a clean clone at 659a0bd and judged by signoff-3 (runs/signoff-3.rst). Rows marked a8a3c42 or 169ef04 are `signoff run --only` on the same build after the configuration fixes of those commits. SRAM figures rest on the typical-only Liberty and are estimates.
+Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup uncertainty, unless a row says otherwise. They come from route-4 (runs/route-4.rst), built by `make signoff` from synthesis in a clean clone at 8e62fa8 and judged in the same command by signoff-4 (runs/signoff-4.rst). SRAM figures rest on the typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup and hold, both modes, every corner | slack >= 0 | PASS, 42 of 42 items; setup +0.489 ns (func, ss), hold +0.029 ns (func, ff) | 659a0bd, signoff-3; a8a3c42 |
-| Final netlist against the RTL (rtl) | signoff bar | PASS, 6 of 6 items; every register's next state matches (signoff-2: 214 differed) | 659a0bd, signoff-3; a8a3c42 |
-| Crossings | signoff bar | PASS, 6 of 6 items | a8a3c42, signoff-3 build |
-| Hand-off views rebuilt equal to views/ | signoff bar | PASS, 4 of 4 items | a8a3c42, signoff-3 build |
-| Clock-pin slew at typical | <= 150 ps | **missed**: 10 of 10,205 register clock pins, worst 154.29 ps, all on one clkbuf_8 leaf of the LDPC gated clock (signoff-2: all passed) | 659a0bd, signoff-3; 169ef04 |
-| Port-register skew | signoff bar | PASS, 0.291 ns | 659a0bd, signoff-3 |
-| Clock latency at every corner | <= 3.5 ns | **missed**: core_clk 3.319 to 4.036 ns, ctl_clk 3.643 to 3.734 ns at ss; 2.241 and 1.474 ns at most at tt and ff | 659a0bd, signoff-3 (scripts/check_clock) |
-| Clock skew | <= 0.6 ns | **missed** at ss: 0.717 ns (core_clk); 0.424 ns at tt, 0.278 ns at ff | 659a0bd, signoff-3 (scripts/check_clock) |
-| Slew, capacitance, fanout | Liberty and SDC limits | every logic net passes; **missed** on 86 SRAM address and mask pins, worst 0.0435 ns against 0.04 (DR-13, three attempts) | 659a0bd, signoff-3 |
-| Hold buffers | < 8% of cell area | 49 buffers, 0.08% | 659a0bd, signoff-3 (scripts/check_hold_share.tcl) |
-| Routing, antennas, LVS | no violation | PASS | 659a0bd, signoff-3 |
-| DRC | no violation | PASS, 0 violations (density not checked, the macros are the kit's black boxes) | 659a0bd, signoff-3 |
-| Static IR drop | <= 3% | PASS, 0.045%, with each rail fed over all its met5 pins | 659a0bd, signoff-3 |
-| Power on the bench's workload | reported | 145.0 mW, of which 82.1 mW the SRAM macros (estimate) | 659a0bd, signoff-3 |
-| Outline | 5.50 to 5.56 mm2, 1.6:1, 46% | 2970.68 x 1865.92 um die (5.543 mm2), core 2950.44 x 1844.16 um, 45.97% at the floorplan | 659a0bd, signoff-3 (scripts/check_floorplan.tcl) |
-| Pin sides, macro orientation, chains, layers | as the plan gives | PASS on the final database | 659a0bd, signoff-3 (scripts/check_targets.tcl) |
-| Scan shift through every chain | 10 chains, no domain crossed | PASS, 10 chains, 10,205 flops | 659a0bd, signoff-3 (scripts/scan_shift) |
-| No control output unknown after reset (four-state) | none | PASS on the RTL, the synthesized and the final netlist | 659a0bd, signoff-3 (scripts/xprop_check) |
-| Excluded cells in every netlist | 0 | 0 in the synthesized and the final netlist | 659a0bd, signoff-3 (scripts/check_cells) |
-| Synthesized cells | at most 1.5 times the locked 72,000 | 65,731 | 659a0bd, signoff-3 |
-| Rate-1/2 LDPC codeword, ten iterations | <= 2,000 cycles | 1,348 in the bench's workload run | 659a0bd, signoff-3 |
-| Testbench, coverage | every run passes; 90% lines and branches | 17 of 17 items; 99.14% lines, 98.91% branches | 659a0bd, signoff-3 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (runs/mutants-3.rst) | 659a0bd, signoff-3 |
-| Gate simulation | every run on both netlists | 24 of 24 items | 659a0bd, signoff-3 |
-| Equivalence, structure | signoff bars | PASS | 659a0bd, signoff-3 |
+| Setup and hold, both modes, every corner | slack >= 0 | PASS, 42 of 42 items; setup +0.489 ns (func, ss), hold +0.030 ns (func, ff) | 8e62fa8, signoff-4 |
+| Final netlist against the RTL (rtl), equivalence, structure | signoff bars | PASS; every register's next state matches | 8e62fa8, signoff-4 |
+| Crossings | signoff bar | PASS, 6 of 6 items | 8e62fa8, signoff-4 |
+| Hand-off views rebuilt equal to views/ | signoff bar | PASS, 4 of 4 items | 8e62fa8, signoff-4 |
+| Clock-pin slew at typical | <= 150 ps | PASS, every register clock pin; worst 140.97 ps (signoff-3: 154.29 ps) | 8e62fa8, signoff-4 |
+| Port-register skew | signoff bar | PASS, 0.276 ns | 8e62fa8, signoff-4 |
+| Clock latency at every corner | <= 3.5 ns | **missed**: core_clk 3.475 to 4.035 ns, ctl_clk 3.647 to 3.737 ns at ss; 2.240 and 1.474 ns at most at tt and ff | 8e62fa8, signoff-4 (scripts/check_clock) |
+| Clock skew | <= 0.6 ns | PASS: 0.560 ns at ss (core_clk; signoff-3: 0.717 ns), 0.324 ns at tt, 0.214 ns at ff | 8e62fa8, signoff-4 (scripts/check_clock) |
+| Slew, capacitance, fanout | Liberty and SDC limits | every logic net passes; **missed** on 86 SRAM address and mask pins, worst 0.0435 ns against 0.04 (DR-13, three attempts) | 8e62fa8, signoff-4 |
+| Hold buffers | < 8% of cell area | 48 buffers, 0.08% | 8e62fa8, signoff-4 (scripts/check_hold_share.tcl) |
+| Routing, antennas, LVS | no violation | PASS | 8e62fa8, signoff-4 |
+| DRC | no violation | PASS, 0 violations (density not checked, the macros are the kit's black boxes) | 8e62fa8, signoff-4 |
+| Static IR drop | <= 3% | PASS, 0.045%, with each rail fed over all its met5 pins | 8e62fa8, signoff-4 |
+| Power on the bench's workload | reported | 145.2 mW, of which 82.1 mW the SRAM macros (estimate) | 8e62fa8, signoff-4 |
+| Outline | 5.50 to 5.56 mm2, 1.6:1, 46% | 2970.68 x 1865.92 um die (5.543 mm2), core 2950.44 x 1844.16 um, 45.97% at the floorplan | 8e62fa8, signoff-4 (scripts/check_floorplan.tcl) |
+| Pin sides, macro orientation, chains, layers | as the plan gives | PASS on the final database | 8e62fa8, signoff-4 (scripts/check_targets.tcl) |
+| Scan shift through every chain | 10 chains, no domain crossed | PASS, 10 chains, 10,205 flops | 8e62fa8, signoff-4 (scripts/scan_shift) |
+| No control output unknown after reset (four-state) | none | PASS on the RTL, the synthesized and the final netlist | 8e62fa8, signoff-4 (scripts/xprop_check) |
+| Excluded cells in every netlist | 0 | 0 in the synthesized and the final netlist | 8e62fa8, signoff-4 (scripts/check_cells) |
+| Synthesized cells | at most 1.5 times the locked 72,000 | 65,731 | 8e62fa8, signoff-4 |
+| Rate-1/2 LDPC codeword, ten iterations | <= 2,000 cycles | 1,348 in the bench's workload run | 8e62fa8, signoff-4 |
+| Testbench, coverage | every run passes; 90% lines and branches | 17 of 17 items; 99.14% lines, 98.91% branches | 8e62fa8, signoff-4 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (runs/mutants-3.rst) | 8e62fa8, signoff-4 |
+| Gate simulation | every run on both netlists | 24 of 24 items | 8e62fa8, signoff-4 |
 
-The clean run took 12,364 s (3 h 26 min) as one command: 9,490 s for the flow stages (synthesis 83 s, floorplan 55 s, scan 6 s, global placement 126 s, placement 323 s, clock tree 264 s, routing 6,915 s, ECO 1,565 s, final views 153 s) and 2,874 s for the views, the own checks and the sign-off command side by side.
+The clean run took 11,031 s (3 h 4 min) as one command: 8,413 s for the flow stages (synthesis 82 s, floorplan 55 s, scan 5 s, global placement 112 s, placement 310 s, clock tree 238 s, routing 5,893 s, ECO 1,568 s, final views 150 s) and 2,618 s for the views, the own checks and the sign-off command side by side.
 
 ## Using the repository
 
