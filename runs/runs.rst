@@ -256,3 +256,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      - 0.626
      - route-4.rst, signoff-4.rst
+   * - ci-7
+     - a0ffa2a, 74b175b
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     - 0.488
+     - ci-7.rst

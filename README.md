@@ -4,7 +4,7 @@ NDEC is the navigation-message decoder of a GNSS receiver SoC. It deinterleaves 
 
 ![NDEC: the ten SRAM macros, the placed cells shaded by density, and the core_clk trunk in red (route-4)](runs/layout.png)
 
-The block is **not signed off**. The whole sign-off of the frozen RTL, rebuilt from synthesis in one uninterrupted `make signoff` from a clean clone of 8e62fa8 (route-4 and signoff-4), ended SIGNOFF OPEN with 28 checks passed: every check passes except the electrical check, whose failing items, the SRAM address and mask pins over their 0.04 ns slew limit in both modes, stand in the pending list. The clock ECO of a0ffa2a closed the core_clk skew (0.560 ns against 0.6) and the clock-pin slew at tt (140.97 ps against 150). Still open besides the SRAM pins is the clock latency in scripts/check_clock: core_clk and ctl_clk reach 4.035 and 3.737 ns at ss against 3.5 ns, after three tree designs (doc/plan.rst, "Clocks"). signoff/pending lists each open item with its figure and cause, and release 1.0 is not cut while they stand.
+The block is **not signed off**. The whole sign-off of the frozen RTL, rebuilt from synthesis in one uninterrupted `make signoff` from a clean clone of 8e62fa8 (route-4 and signoff-4), ended SIGNOFF OPEN with 28 checks passed: every check passes except the electrical check, whose failing items, the SRAM address and mask pins over their 0.04 ns slew limit in both modes, stand in the pending list. The clock ECO of a0ffa2a closed the core_clk skew (0.560 ns against 0.6) and the clock-pin slew at tt (140.97 ps against 150). Still open besides the SRAM pins is the clock latency in scripts/check_clock: core_clk and ctl_clk reach 4.035 and 3.737 ns at ss against 3.5 ns, after three tree designs (doc/plan.rst, "Clocks"). `make signoff` itself exits with an error for that own check. signoff/pending lists each open item with its figure and cause, and release 1.0 is not cut while they stand.
 
 The RTL is frozen at b770820 (doc/plan.rst, "RTL freeze"). Sign-off timing is flat: the block is one level, and every path is timed on the whole extracted layout.
 
@@ -47,14 +47,14 @@ The clean run took 11,031 s (3 h 4 min) as one command: 8,413 s for the flow sta
 |---|---|
 | `make test` | The test command that CI runs: sign-off of the specification lock, design description, testbench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the project's own checks. |
 | `make place` | Synthesis, floorplan, power grid, scan flops, global placement and chain stitching, repair and detailed placement. |
-| `make final` | The clock tree, routing, the timing ECO and the final views (filled database, DEF, netlist, SPEF at three corners, GDS). |
+| `make final` | The clock tree, routing, the ECO (clock balance on the extracted layout, then timing and electrical repair) and the final views (filled database, DEF, netlist, SPEF at three corners, GDS). |
 | `make signoff` | Everything above, then the hand-off views, and the project's own checks on the final views with the planted faults of each check beside `signoff run signoff/ndec.toml --record`. |
 | `make views` | The hand-off views in build/ndec/views: LEF abstract, a Liberty model of the functional mode at each corner, the logical and physical netlists, GDS, SPEF and SDC (doc/integration.rst). `make views-commit` copies the LEF and Liberty into views/. |
 | `make pictures` | The README's picture and the clock tree and congestion maps in runs/. |
 | `make check-faults check-own-faults` | Shows each of the project's own checks failing on a planted fault. |
 | `python3 model/selftest.py` | Self-test of the reference model. |
 
-Each stage reruns only when the content of its inputs changes; the thread count is part of a stage's command, and make uses eight. `make test` took 699 s (12 min) from a clean clone of 659a0bd with an empty HOME (runs/ci-6.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
+Each stage reruns only when the content of its inputs changes; the thread count is part of a stage's command, and make uses eight. `make test` took 691 s (12 min) from a clean clone of 74b175b with an empty HOME (runs/ci-7.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
 
 The project's own checks stand beside the sign-off command for what it does not measure: the scan shift through every chain (scripts/scan_shift), the four-state reset simulation in Icarus (scripts/xprop_check), clock latency, skew and tree slew at every corner and mode (scripts/check_clock), the share of hold buffers (scripts/check_hold_share.tcl), the starting utilization (scripts/check_floorplan.tcl), the excluded cells in every netlist (scripts/check_cells) and the floorplan, pin and chain targets (scripts/check_targets.tcl). Each is seen to fail on a planted input in `make check-faults check-own-faults`.
 
