@@ -1,7 +1,7 @@
 signoff-4: the clean run with the clock ECO, synthesis to verdict
 =================================================================
 
-``make signoff`` (eight threads) in a clean clone of 8e62fa8 with an empty build folder, started at 02:55 UTC and ended at 05:58 UTC. It ran as one command without a stop or a restart: 11,031 s (3 h 4 min) in all, of which the flow stages took 8,413 s (route-4: runs/route-4.rst), and the views, the own checks with their planted faults and ``signoff run signoff/ndec.toml -j 8 --record`` side by side took the remaining 2,618 s. The bench workload drew 145.2 mW.
+``make signoff`` (eight threads) in a clean clone of 8e62fa8 with an empty build folder, started at 02:55 UTC and ended at 05:58 UTC. It ran as one command without a stop or a restart: 11,031 s (3 h 4 min) in all, of which the flow stages took 8,413 s (route-4: runs/route-4.rst), and the views, the own checks with their planted faults and ``signoff run signoff/ndec.toml -j 8 --record`` side by side took the remaining 2,618 s. The bench workload drew 145.2 mW. This is the release run of release 1.0 at 8e62fa8. The block is released not signed off, and ``signoff run signoff/ndec.toml --release`` was skipped, because the electrical item is pending and scripts/check_clock fails on latency.
 
 ::
 
@@ -111,4 +111,4 @@ Clock latency and skew on the extracted layout (scripts/check_clock; shift mode 
      - 1.098 to 1.148, skew 0.050
      - 0.743 to 0.778, skew 0.035
 
-The ECO lifted the earliest core_clk sinks from 3.319 to 3.475 ns and left the latest at 4.035 ns. Still open: the clock latency at ss, after three tree designs (runs/cts-2.rst, runs/cts-3.rst), and the SRAM pin slew, after three driver designs (DR-13). `signoff run --release` was not run, because the electrical item is pending. Not checked: metal density, the SRAMs' insides (the kit's black boxes) and IR drop with real bump positions.
+The ECO lifted the earliest core_clk sinks from 3.319 to 3.475 ns and left the latest at 4.035 ns. Still open: the clock latency at ss, after three tree designs (runs/cts-2.rst, runs/cts-3.rst), and the SRAM pin slew, after three driver designs (DR-13). Not checked: metal density, the SRAMs' insides (the kit's black boxes) and IR drop with real bump positions.

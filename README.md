@@ -4,7 +4,7 @@ NDEC is the navigation-message decoder of a GNSS receiver SoC. It deinterleaves 
 
 ![NDEC: the ten SRAM macros, the placed cells shaded by density, and the core_clk trunk in red (route-4)](runs/layout.png)
 
-The block is **not signed off**. The whole sign-off of the frozen RTL, rebuilt from synthesis in one uninterrupted `make signoff` from a clean clone of 8e62fa8 (route-4 and signoff-4), ended SIGNOFF OPEN with 28 checks passed: every check passes except the electrical check, whose failing items, the SRAM address and mask pins over their 0.04 ns slew limit in both modes, stand in the pending list. The clock ECO of a0ffa2a closed the core_clk skew (0.560 ns against 0.6) and the clock-pin slew at tt (140.97 ps against 150). Still open besides the SRAM pins is the clock latency in scripts/check_clock: core_clk and ctl_clk reach 4.035 and 3.737 ns at ss against 3.5 ns, after three tree designs (doc/plan.rst, "Clocks"). `make signoff` itself exits with an error for that own check. signoff/pending lists each open item with its figure and cause, and release 1.0 is not cut while they stand.
+The block is **not signed off**. The whole sign-off of the frozen RTL, rebuilt from synthesis in one uninterrupted `make signoff` from a clean clone of 8e62fa8 (route-4 and signoff-4), ended SIGNOFF OPEN with 28 checks passed: every check passes except the electrical check, whose failing items, the SRAM address and mask pins over their 0.04 ns slew limit in both modes, stand in the pending list. The clock ECO of a0ffa2a closed the core_clk skew (0.560 ns against 0.6) and the clock-pin slew at tt (140.97 ps against 150). Still open besides the SRAM pins is the clock latency in scripts/check_clock: core_clk and ctl_clk reach 4.035 and 3.737 ns at ss against 3.5 ns, after three tree designs (doc/plan.rst, "Clocks"). `make signoff` itself exits with an error for that own check. signoff/pending lists each open item with its figure and cause. Release 1.0 is 8e62fa8 with signoff-4 as its release run, delivered **not signed off** with these two misses. `signoff run --release` was skipped, because an item is pending.
 
 The RTL is frozen at b770820 (doc/plan.rst, "RTL freeze"). Sign-off timing is flat: the block is one level, and every path is timed on the whole extracted layout.
 
