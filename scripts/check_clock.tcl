@@ -61,37 +61,70 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 # LATENCY AND SKEW
-# Latency is the late arrival of the rising edge at each flop and macro clock
-# pin, after the edge at the port. Skew is the spread of those arrivals.
+# Latency is counted from the clock pin: the late arrival of the rising edge
+# at each flop and macro clock pin, less the late rising arrival at the
+# clock's port. The port's edge has the slew of the SDC's driving cell.
+# OpenSTA puts the driving cell's delay on the arc from the port to the pins
+# it drives, so the port's arrival is read at those pins, as the path report
+# prints it at the port.
 set sinks_of {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   foreach clock [get_property $pin clocks] { dict lappend sinks_of [get_name $clock] $pin }
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set edge [expr {[lindex [$clock waveform] 0] * 1e9}]
   set sinks [expr {[dict exists $sinks_of $name] ? [dict get $sinks_of $name] : {}}]
   if {![llength $sinks]} {
     fail "$name reaches no flop or macro"
     continue
   }
+
+  # PORT
+  set port [lindex [get_property $clock sources] 0]
+  set port_slew [get_property $port slew_max_rise]
+  if {$port_slew eq "" || $port_slew <= 0} {
+    fail "$name port [get_full_name $port] has an ideal edge, the SDC gives it no driving cell"
+    continue
+  }
+  set port_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  set port_arrival ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    if {$port_arrival eq "" || $arrival < $port_arrival} { set port_arrival $arrival }
+  }
+  if {$port_arrival eq ""} {
+    fail "$name has no arrival behind its port [get_full_name $port]"
+    continue
+  }
+
   set latest ""
   set earliest ""
+  set late {}
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
       fail "$name has no arrival at [get_full_name $pin]"
       continue
     }
-    set latency [expr {$arrival - $edge}]
+    set latency [expr {$arrival - $port_arrival}]
     if {$latest eq "" || $latency > [lindex $latest 0]} { set latest [list $latency [get_full_name $pin]] }
     if {$earliest eq "" || $latency < [lindex $earliest 0]} { set earliest [list $latency [get_full_name $pin]] }
+    if {$latency > $max_latency} { lappend late [list $latency [get_full_name $pin]] }
   }
   if {$latest eq ""} continue
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-  if {[lindex $latest 0] > $max_latency} {
-    fail [format "%s latency %.3f ns at %s, over %.1f ns" $name [lindex $latest 0] [lindex $latest 1] $max_latency]
+
+  # Every late sink goes to the table, the worst five to the log.
+  set late [lsort -real -decreasing -index 0 $late]
+  foreach sink $late {
+    puts [format "check_clock: LATE %s %s %s %.3f %s" $mode $corner $name {*}$sink]
   }
+  foreach sink [lrange $late 0 4] {
+    fail [format "%s latency %.3f ns at %s, over %.1f ns" $name {*}$sink $max_latency]
+  }
+  if {[llength $late] > 5} { fail "$name latency over $max_latency ns at [expr {[llength $late] - 5}] more sinks" }
   if {$skew > $max_skew} {
     fail [format "%s skew %.3f ns from %s to %s, over %.1f ns" $name $skew [lindex $earliest 1] \
       [lindex $latest 1] $max_skew]
@@ -103,9 +136,7 @@ foreach clock [all_clocks] {
   set worst_slew ""
   set limit [expr {[dict exists $clock_slew_limits $name] ? [dict get $clock_slew_limits $name] : ""}]
   if {$limit ne ""} {
-    set block [ord::get_db_block]
-    set port [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
-    set nets [list [$port getNet]]
+    set nets [list $port_net]
     set visited {}
     set over {}
     while {[llength $nets]} {
@@ -138,8 +169,9 @@ foreach clock [all_clocks] {
   set slew_figure -
   if {$worst_slew ne ""} { set slew_figure [format %.3f [lindex $worst_slew 0]] }
 
-  puts [format "check_clock: ROW %s %s %s %s %d %.3f %.3f %.3f %s %s" $mode $corner $name $parasitics \
-    [llength $sinks] [lindex $earliest 0] [lindex $latest 0] $skew $slew_figure [expr {$limit eq "" ? "-" : $limit}]]
+  puts [format "check_clock: ROW %s %s %s %s %d %.3f %.3f %.3f %.3f %.3f %s %s" $mode $corner $name $parasitics \
+    [llength $sinks] $port_slew $port_arrival [lindex $earliest 0] [lindex $latest 0] $skew $slew_figure \
+    [expr {$limit eq "" ? "-" : $limit}]]
 }
 
 exit [expr {$failures ? 1 : 0}]

@@ -7,7 +7,7 @@ SHIFT_DB = $(lastword $(BUILD)/global_place/ndec.odb $(wildcard $(BUILD)/place/n
 CLOCK_DB = $(lastword $(BUILD)/cts/ndec.odb $(wildcard $(BUILD)/route/ndec.odb $(BUILD)/final/ndec.odb))
 CLOCK_SPEF ?=
 
-.PHONY: xprop scan-shift check-clock check-hold-share check-own-faults
+.PHONY: xprop scan-shift check-clock check-hold-share check-own-faults check-clock-faults
 
 xprop: synth
 	python3 scripts/xprop_check --work $(BUILD)/xprop/rtl
@@ -24,7 +24,7 @@ check-hold-share:
 
 # PLANTED FAULTS
 # Each check must fail on its planted input, for the planted reason.
-check-own-faults: synth global_place
+check-own-faults: synth global_place check-clock-faults
 	@mkdir -p $(FAULTS)
 	sed "/ctl_bvalid  <= 1'b0;/d" rtl/ndec_regs.sv > $(FAULTS)/ndec_regs.sv
 	! cmp -s rtl/ndec_regs.sv $(FAULTS)/ndec_regs.sv
@@ -42,9 +42,21 @@ check-own-faults: synth global_place
 	  $(OPENROAD) tests/faults/hold_buffers.tcl > $(FAULTS)/hold_buffers.log
 	$(EXPECT_FAIL) "FAIL .* hold buffers, .*over 8" -- env DB=$(FAULTS)/hold_buffers.odb \
 	  $(OPENROAD) scripts/check_hold_share.tcl
+
+# The late sink is on sym_clk, whose tree is short, so that it is the only
+# sink over the limit on that clock whatever the state of core_clk's tree.
+check-clock-faults:
+	@mkdir -p $(FAULTS)
 	env IN_DB=$(CLOCK_DB) OUT_DB=$(FAULTS)/clock_detour.odb CLOCK_PIN=u_vit/u_surv/u_macro/clk1 \
 	  $(OPENROAD) tests/faults/clock_detour.tcl > $(FAULTS)/clock_detour.log
 	$(EXPECT_FAIL) "core_clk latency .* at u_vit/u_surv/u_macro/clk1" -- python3 scripts/check_clock --threads $(THREADS) \
 	  --corner ss_100C_1v60 --table $(FAULTS)/clock_detour.txt $(FAULTS)/clock_detour.odb
 	$(EXPECT_FAIL) "core_clk slew .* over 0.020 ns" -- python3 scripts/check_clock --threads $(THREADS) \
 	  --mode func=tests/faults/clock_slew.sdc --corner ss_100C_1v60 --table $(FAULTS)/clock_slew.txt $(CLOCK_DB)
+	env IN_DB=$(CLOCK_DB) OUT_DB=$(FAULTS)/clock_late.odb CLOCK_PIN='u_sym_in/sym_tready$$_DFF_PN0_/CLK' \
+	  $(OPENROAD) tests/faults/clock_late.tcl > $(FAULTS)/clock_late.log
+	grep "^clock_late:" $(FAULTS)/clock_late.log
+	$(EXPECT_FAIL) "sym_clk latency 3\.5[0-9]* ns at u_sym_in/sym_tready" -- python3 scripts/check_clock \
+	  --threads $(THREADS) --mode func=$(SDC) --corner ss_100C_1v60 --table $(FAULTS)/clock_late.txt \
+	  $(FAULTS)/clock_late.odb
+	grep -E "sym_clk +3\.5[0-9]+ +u_sym_in/sym_tready" $(FAULTS)/clock_late.txt
