@@ -6,9 +6,9 @@ VIEWS_WORK = $(BUILD)/views_work
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEWS_ENV = env FINAL_DIR=$(BUILD)/final VIEWS_DIR=$(VIEWS)
-COMMITTED_VIEWS = ndec.lef $(foreach corner,$(VIEW_CORNERS),ndec_func_$(corner).lib)
+COMMITTED_VIEWS = ndec.lef $(foreach corner,$(VIEW_CORNERS),ndec_func_$(corner).lib) ndec_func.sdc ndec_shift.sdc
 
-.PHONY: views views-abstract views-netlists views-models views-commit
+.PHONY: views views-abstract views-netlists views-models views-sdc views-commit
 
 views-abstract: final
 	@$(STAGE) views_abstract --dir $(VIEWS_WORK)/abstract \
@@ -38,10 +38,24 @@ views-models: views-model-$(1)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call model_stage,$(corner))))
 
-# GDS, parasitics and the SDC of each mode go out as the flow wrote them.
-views: views-abstract views-netlists views-models
-	cp -p -u $(BUILD)/final/ndec.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/ndec_$(corner).spef) \
-	  $(SDC) $(SHIFT_SDC) $(VIEWS)/
+# The delivered SDC of each mode has its budget references written out.
+define sdc_stage
+.PHONY: views-sdc-$(1)
+views-sdc-$(1): final
+	@$$(STAGE) views_sdc_$(1) --dir $$(VIEWS_WORK)/sdc_$(1) \
+	  --inputs $$(BUILD)/final/ndec.odb $(foreach corner,$(VIEW_CORNERS),$$(BUILD)/final/ndec_$(corner).spef) \
+	    $(2) flow/views.tcl $$(KIT_VIEWS) \
+	  --outputs $$(VIEWS)/$(notdir $(2)) \
+	  -- $$(VIEWS_ENV) WORK_DIR=$$(VIEWS_WORK)/sdc_$(1) VIEW=sdc SDC=$(2) $$(VIEWS_OPENROAD) flow/views.tcl
+	@grep "^views:" $$(VIEWS_WORK)/sdc_$(1)/log.txt
+views-sdc: views-sdc-$(1)
+endef
+$(eval $(call sdc_stage,func,$(SDC)))
+$(eval $(call sdc_stage,shift,$(SHIFT_SDC)))
+
+# GDS and parasitics go out as the flow wrote them.
+views: views-abstract views-netlists views-models views-sdc
+	cp -p -u $(BUILD)/final/ndec.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/ndec_$(corner).spef) $(VIEWS)/
 	ls -l $(VIEWS)
 
 views-commit: views

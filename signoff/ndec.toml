@@ -92,7 +92,7 @@ from = ["u_sym_in.memory"]
 reason = "FIFO words are read on core_clk only once the synchronized write pointer shows them written"
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models must equal the ones the flow builds.
+# The committed abstract, timing models and delivered SDC must equal the ones the flow builds.
 
 [[rebuilt]]
 committed = "views/ndec.lef"
@@ -101,3 +101,7 @@ built = "build/ndec/views/ndec.lef"
 [[rebuilt]]
 committed = "views/ndec_func_*.lib"
 built = "build/ndec/views/ndec_func_*.lib"
+
+[[rebuilt]]
+committed = "views/ndec_*.sdc"
+built = "build/ndec/views/ndec_*.sdc"
