@@ -6,7 +6,7 @@ NDEC is delivered as one hardened block in sky130hd. These notes are for the eng
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database into ``build/ndec/views``. ``make views-commit`` copies the LEF and the three Liberty files into ``views/``, where they are committed, and sign-off compares the committed copies with freshly built ones.
+``make views`` writes every view from the final database into ``build/ndec/views``. ``make views-commit`` copies the LEF, the three Liberty files and the two delivered SDC files into ``views/``, where they are committed, and sign-off compares the committed copies with freshly built ones.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +26,9 @@ Hand-off views
    * - ``ndec_ss_100C_1v60.spef``, ``ndec_tt_025C_1v80.spef``, ``ndec_ff_n40C_1v95.spef``
      - Parasitics, extracted with the maximum, nominal and minimum rules.
    * - ``ndec_func.sdc``, ``ndec_shift.sdc``
-     - The block's constraints of each mode, as it is signed off with them.
+     - The block's constraints of each mode, with the reference register of every port budget written out.
 
-Both netlists are checked for excluded cells when they are written. The SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which places each port budget at the mean clock arrival of the block's registers. A top that times NDEC flat must read them with that file at hand, or replace each ``at_mean_arrival`` by ``-clock`` with the clock's mean insertion delay from the table under "Clocks".
+Both netlists are checked for excluded cells when they are written. The delivered SDC files stand alone. The block's own constraints in constraints/ place each port budget at the mean clock arrival of the block's registers through ``at_mean_arrival``, a helper of the sign-off set-up. flow/views.tcl reads them on the final layout at ss, tt and ff together, and writes each budget's reference into the delivered copy as ``-reference_pin`` on the register that the helper chooses, with the clock's mean arrival at each corner in a comment above it. A top that times NDEC flat reads them as they are.
 
 Outline and placement
 ---------------------
@@ -135,7 +135,9 @@ Clocks
 - The latency from each clock pin to any flop or macro clock pin must be at most 3.5 ns, with skew within 0.6 ns, at every corner. The top lines up the tracking and position engines against this latency.
 - In shift mode every clock runs at 50 ns with ``scan_en`` and ``scan_mode`` high.
 
-Insertion delay from the block's clock pin to its registers and macros, from the Liberty model of route-4 over rising and falling edges (an ideal edge at the pin, no OCV derate). The top adds its own driver's delay into the pin.
+Latency is measured from the clock pin, as the late arrival of the rising edge at a flop or macro clock pin less its late arrival at the pin, where the edge has the slew that the SDC's sky130_fd_sc_hd__buf_2 driver gives it and the sign-off's 5% derates apply. The driver's own delay into the pin lies outside the block, and the top adds it with its own driver.
+
+The Liberty model's insertion delays use the same definition without the derate. The table gives them for route-4, over rising and falling edges. scripts/check_clock applies the 5% late derate, so its figures are the model's rising-edge figures times 1.05, within 1 ps at every clock and corner.
 
 .. list-table::
    :header-rows: 1
@@ -145,19 +147,19 @@ Insertion delay from the block's clock pin to its registers and macros, from the
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 2.841 to 3.439
-     - 1.583 to 1.908
-     - 1.042 to 1.254
+     - 2.934 to 3.596
+     - 1.627 to 1.984
+     - 1.072 to 1.294
    * - ``ctl_clk``
-     - 3.163 to 3.331
-     - 1.750 to 1.870
-     - 1.159 to 1.249
+     - 3.221 to 3.416
+     - 1.779 to 1.911
+     - 1.177 to 1.272
    * - ``sym_clk``
-     - 1.460 to 1.544
-     - 0.808 to 0.863
-     - 0.537 to 0.582
+     - 1.559 to 1.704
+     - 0.852 to 0.945
+     - 0.566 to 0.632
 
-The sign-off figures include the buf_2 driver of the block's SDC ahead of the pin, which adds about 0.57 ns at ss. With it the latency is 3.475 to 4.035 ns for ``core_clk`` and 3.647 to 3.737 ns for ``ctl_clk`` at ss, over the 3.5 ns limit, and the skew of ``core_clk`` is 0.560 ns, within the 0.6 ns limit (route-4, scripts/check_clock). The block is not signed off on latency.
+On route-4, scripts/check_clock gives 3.215 to 3.775 ns for ``core_clk`` and 3.496 to 3.587 ns for ``ctl_clk`` at ss, over the 3.5 ns limit, and 2.082 and 1.358 ns at most at tt and ff. The skew of ``core_clk`` is 0.560 ns at ss, within the 0.6 ns limit (runs/measure-1.rst). The block is not signed off on latency.
 
 Port timing
 -----------
@@ -209,7 +211,7 @@ Inputs are timed with a sky130_fd_sc_hd__buf_2 driver and outputs with a 20 fF l
 Liberty model
 -------------
 
-The model gives each port its clock, setup and hold at the inputs, clock-to-output tables over the load at the outputs, the pin capacitance, and the minimum and maximum insertion delay of each clock. It is written from the functional SDC without its driving cell, in one session for each corner, so that each file holds its own corner's delays. It contains no OCV derate and no clock uncertainty. The top applies its own.
+The model gives each port its clock, setup and hold at the inputs, clock-to-output tables over the load at the outputs, the pin capacitance, and the minimum and maximum insertion delay of each clock. It is written from the functional SDC without its driving cell, in one session for each corner, so that each file holds its own corner's delays. Each clock pin keeps the slew that the buf_2 driver gives it at that corner (0.341 ns rising at ss on core_clk), but not the driver's delay. It contains no OCV derate and no clock uncertainty. The top applies its own. The model's area is the block's outline, 2,970.68 x 1,865.92 um (5,543,051.2 um2), read from the database's die area.
 
 We placed the block in a scratch top with the kit's technology LEF, timed boundary ports with the model, and compared them with flat timing of the routed block under the same constraints (runs/views-1.rst on route-1, runs/views-2.rst on route-2 and route-3). With the top's 5% derates applied to the model, clock-to-output at every sampled output agreed with flat timing within 1 ps at ss and ff. The setup and hold arcs of the inputs are timing checks, which the top's cell-delay derate does not scale. They lack the 5% derate of the path inside the block, and over all 114 timed inputs of route-3 they read up to 0.644 ns (setup) and 0.314 ns (hold) optimistic at ss, and 0.207 ns and 0.109 ns at ff. Until the model carries it, the top must keep that margin on NDEC's inputs, or time them flat with the block's netlist and SPEF.
 
@@ -265,3 +267,5 @@ Not checked, and estimates
 - The abstract was read into OpenROAD in the scratch top, and all 213 pins were routed to from outside with no router violation. A GDS of a top with the block merged has not been checked by DRC or LVS.
 - The Liberty model's input checks carry no OCV derate (see "Liberty model"), and there is no model of shift mode.
 - The reset pins' arcs in the Liberty model read up to 3.4 ns optimistic, and the model was tried at ss and ff only (runs/views-2.rst).
+- The scratch-top comparisons of runs/views-1.rst and runs/views-2.rst used models with an ideal edge at the clock pins. The models with the pin slew have not been compared again.
+- The delivered SDC takes one reference register for each clock at all three corners, while the block's sign-off chooses one in each corner's session. Both lie near the same mean, and the comment in the SDC gives how far the delivered one is from it. Timing with the delivered SDC was not compared with the sign-off's.

@@ -220,6 +220,8 @@ Clocks
 
 The latency from each clock pin to any flop or macro clock pin is at most 3.5 ns at every corner, with skew within 0.6 ns and a clock-pin slew of at most 150 ps at tt. clkbuf_8 is the largest clock cell allowed, and the port's own driver is a buf_2. The trees are built by script (flow/cts.tcl), because the stock tree builder stacks three to five clkbuf_8 levels below a gate.
 
+Latency is measured from the clock pin, as the late arrival of the rising edge at a flop or macro clock pin less its late arrival at the pin, where the edge has the slew that the SDC's sky130_fd_sc_hd__buf_2 driver gives it and the sign-off's 5% derates apply. The driver's own delay into the pin (0.26 ns at ss on route-4) lies outside the block and is not counted. scripts/check_clock and the Liberty model's insertion delays use this definition, the model without the derate.
+
 We budget from the kit's ss tables. A clkinv_8 takes 0.10 ns plus 1.15 ns for each pF it drives, its transition is about 1.7 ns per pF, and its input is 20.4 fF. A clkbuf_8 takes 0.29 ns plus 1.8 ns a pF, with a 3.9 fF input, so it is slower than an inverter at every load and serves only where a leaf must not invert. Each 0.1 ns of input transition above 0.05 ns adds about 0.045 ns. Placement-time wire is 0.215 fF/um (met3). A stage of 540 um of trunk with three or four inverter inputs therefore costs 0.40 to 0.45 ns, about 0.75 ns a mm, and a stage twice as long saves only about 0.2 ns a mm, because the wire's share of the load grows with it. The sdlclkp_4 gate costs 0.5 ns and the clkinv_8 behind it another 0.35 ns. This is why the route-1 tree ran ten to eleven stages of 0.35 to 0.45 ns from the pin to its farthest sinks.
 
 - ``core_clk``: the pin is on the west edge at the mid-line. A clkinv_8 root beside it feeds a west node and a spine of clkinv_8 along the mid-line, one at each gap column of the macro rows (about 540 um apart). Each spine node drives the next one and an up and a down inverter beside it, which keep the rib wires off the spine. The ribs reach a node in the band in front of each macro row and one in the outer channel, for the macros' write-side clock pins. The trunk routes on met3 and met4 like the other clock nets. A non-default rule of double spacing stopped the routing stage's incremental global route with a heap underflow (GRT-0183) on a gated-spine net, so the trunk has none.

@@ -266,3 +266,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      - 0.488
      - ci-7.rst
+   * - measure-1
+     - route-4's final database, check_clock and views of the measure branch
+     - clock latency from the pin, both definitions
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - measure-1.rst
