@@ -28,7 +28,7 @@ Hand-off views
    * - ``ndec_func.sdc``, ``ndec_shift.sdc``
      - The block's constraints of each mode, with the reference register of every port budget written out.
 
-Both netlists are checked for excluded cells when they are written. The delivered SDC files stand alone. The block's own constraints in constraints/ place each port budget at the mean clock arrival of the block's registers through ``at_mean_arrival``, a helper of the sign-off set-up. flow/views.tcl reads them on the final layout at ss, tt and ff together, and writes each budget's reference into the delivered copy as ``-reference_pin`` on the register that the helper chooses, with the clock's mean arrival at each corner in a comment above it. A top that times NDEC flat reads them as they are.
+Both netlists are checked for excluded cells when they are written. The delivered SDC files stand alone. The block's own constraints in constraints/ place each port budget at the mean clock arrival of the block's registers through ``at_mean_arrival`` from the sign-off command's ``sdc.tcl``. flow/views.tcl reads them on the final layout at ss, tt and ff together, and writes each budget's reference into the delivered copy as ``-reference_pin`` on the register that at_mean_arrival chooses, with the clock's mean arrival at each corner in a comment above it. A top that times NDEC flat reads them as they are.
 
 Outline and placement
 ---------------------
