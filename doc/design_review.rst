@@ -1,7 +1,7 @@
 NDEC design review
 ==================
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix that is now in the plan, and the test or run that covers it. A second reading of the plan added rows 14 to 16, and a reading of the redesigned clock tree, with a trial build on the placed design, added rows 17 to 24. Covers that come with a later stage say so.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix that is now in the plan, and the test or run that covers it. A second reading of the plan added rows 14 to 16, and a reading of the redesigned clock tree, with a trial build on the placed design, added rows 17 to 24. A reading of the fourth tree design (cloned gates and express lines) before its first build added rows 25 to 27. Covers that come with a later stage say so.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,18 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - The clock-tree stage stops with an error naming the node.
      - The clock-tree stage's log in each run.
+   * - 25
+     - The farthest core_clk sinks are ungated, not gated: CHK0's clk1 (3,117 um from the pin), HAS's clk1 (3,088 um) and the CHK0 and CHK2 read registers (about 2,990 um), against 2,818 um for the farthest LDPC register. A band region of 482 sinks around them on an express line comes to 3.42 ns, as late as the LDPC budget, with 1.25 ns below its node where the line order assumed 1.1 ns. Regions of 653 and 704 sinks allowed by the rule of 800 within 1,000 um come to 3.65 and 3.69 ns, and 800 sinks do not fit eight taps of six leaves of 16.
+     - high
+     - Band regions hold at most 480 sinks within 800 um, the line order counts 1.3 ns below an ungated region node, and the plan budgets the north-east band beside the LDPC path.
+     - The clock-tree stage's region and line lines and the latency of the trial builds (runs/cts-4.rst); scripts/check_clock on the tree-stage database.
+   * - 26
+     - The clones' enable and test-enable nets are not buffered by the clock-tree stage. Joined to the original nets, the LDPC enable net reaches about 60 clones (about 1.4 pF on one sdfrtp_1, whose limit is 0.115 pF), the GF buffer gate's enable about 0.2 pF on a nand3_1, and one scan-enable buffer about 80 loads over 1.6 mm. Setup slack on the gating checks is 5 to 8.5 ns, so timing repair alone would leave these nets as they are.
+     - medium
+     - The stage's repair session runs repair_design before timing repair, and the gating checks at the clones are reported at ss.
+     - The clock-tree stage's electrical report and the gating-check slack in runs/cts-4.rst.
+   * - 27
+     - A cluster of fewer than 16 registers may join a neighbour of 64 with no bound on the union, which gives a clone 65 to 79 registers and a fifth leaf or a leaf over 16.
+     - low
+     - A small cluster joins a neighbour only if the union holds at most 64 registers; otherwise it keeps a clone of its own.
+     - The clock-tree stage's log (taps and leaves of every clone).

@@ -233,6 +233,84 @@ We budget from the kit's ss tables. A clkinv_8 takes 0.10 ns plus 1.15 ns for ea
 
 The binding paths at ss are the far ends of the gated trees and the north-east band, about 2.2 mm of tree from the pin: the root with the port's buf_2 takes 0.66 ns, four spine or gated-spine stages 1.5 to 1.8 ns, the gate 0.5 ns and the local tree 1.1 to 1.4 ns. With placement parasitics that is 3.8 to 4.3 ns, and route-1 came out 0.25 to 0.6 ns earlier once extracted. The budget therefore does not close 3.5 ns with this cell set and floorplan: with clkinv_8 as the strongest clock cell, a trunk stage costs 0.6 to 0.75 ns a mm, and the farthest sinks need about 2.5 mm of trunk. A third design (runs/cts-3.rst) replaced the gated spines with stars of one load a wire and dropped the last spine node. It reached 3.465 to 3.921 ns at the tree stage, 0.26 ns earlier than the current tree, but 3.394 to 4.715 ns at global route, because the last column's up inverter, left without its spine node, drove two band nodes over 843 um. With that node kept it gave 3.560 to 4.101 ns at global route, 0.08 ns better than the current tree. Even where it held, the LDPC gate alone drives about 1,900 registers over 1.3 mm and would stay near 3.8 ns. The latency limit stays a listed miss. The remaining lever is a cloned LDPC gate, which changes the netlist.
 
+Fourth design: cloned gates and express lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On route-4's placement the current tree builds at 3.687 to 4.178 ns with placement parasitics at ss, of which the port's buf_2 driver takes 0.264 ns. The latest unpadded sinks (4.17 ns) are LDPC registers and the north-east band. Three things set that end. Each gate is one cell, and the LDPC gate alone clocks 3,808 registers spread over 1.6 by 0.5 mm. The spine stages carry three to five loads and cost 0.36 to 0.48 ns for 540 to 770 um. The band taps drive four to nine loads over 600 to 850 um at 0.49 to 0.54 ns each. The fourth design is aimed at all three.
+
+- Clones. The registers of every gate are cut into clusters of at most 64 within 400 um (half-perimeter), and a cluster of fewer than 16 joins its nearest neighbour if the union stays within 400 um and 64 registers. Each cluster gets its own sdlclkp_4, the cell that ``ndec_clock_gate`` instantiates, at its middle, with the original gate's GATE and SCE nets. The original instance serves the first cluster. The clone drives one clkinv_8 beside it, and that inverter drives at most four clkinv_8 leaves of at most 16 registers within 200 um. Every gate is cloned, not only the LDPC one, because a gate of more than 64 registers needs another level below it. On route-4's placement this gives 100 gates: 60 for the LDPC (3,808 registers), 21 for the Viterbi datapath (876 registers in two groups 1.2 mm apart), 9 for the Viterbi metrics (576), 8 for the GF engine's buffer (480) and 2 for its datapath (72).
+- Gated regions. Clones are grouped into regions of at most nine within 600 um. A clkinv_8 region node at the middle drives feeders of at most three clones within 300 um, and each feeder (a clkinv_8) drives the clock pins of its clones. The line to a gated region has the number of inverters that leaves the region node's output inverted, so the feeders give the clones the upright clock.
+- Ungated regions. The other sinks are split by row as today (band, north channel, south channel). Band sinks form regions of at most 480 within 800 um, which a node reaches through eight taps of six leaves, and the channel pins of each gap column form one region. Regions of 650 to 800 band sinks in the north-east came to 3.65 to 3.7 ns in the model. A region node grows its taps with the current rules: leaves of 16 behind a clkinv_8 or 8 behind a clkbuf_8, and the tap count chosen by the table model.
+- Express lines. Every region node is fed by a line of its own: a head clkinv_8 beside its source, then one clkinv_8 every 800 um at most, and each wire has one load. A gated region node must come out inverted, so its line takes one stage more or one less (up to 1,200 um a stage), whichever is earlier. A line inside the band runs to its region node in x first, or in y first where the x leg would cross a macro. A line into a channel runs along the west edge, past the ends of the macro rows, and then along the channel, because lines through the 60 um gaps between macros reached 1.1 ns of slew at global route. A node that would land on a macro moves to the macro's nearest edge. The lines are laid out one at a time: for each region left, the source that gives it the earliest clock is found by the table model, counting 1.6 ns below a gated region node, 1.3 ns below an ungated one of more than 100 sinks and 0.8 ns below a smaller one, and the region that is then latest is laid out next. The first four take express lines from the root, which take no branches. The root also drives four fans beside it, of six heads each, and every other line starts beside a fan or beside a node of a branch line, two lines a node at most.
+- Root. The root stays a clkinv_8 beside the pin, with eight loads. A clkinv_4 (10.3 fF against 20.4 fF) gives about 0.23 ns and 0.28 ns of slew at the pin instead of 0.264 ns and 0.35 ns, but it cannot drive eight heads and would need a fan stage of its own, which costs 0.11 ns more at the latest sink by the table below.
+- Balance, ``ctl_clk`` and ``sym_clk`` stay as they are. Taps are padded to 0.3 ns before the latest sink, and ``ctl_clk`` to ``core_clk``'s mean.
+- Enable nets. A clone's GATE and SCE join the nets of the original gate. For the LDPC that puts about 1.4 pF of enable net on one sdfrtp_1 and about 80 loads on one scan-enable buffer, so the stage's repair session buffers those nets (repair_design) before it repairs timing, and the gating checks at the clones are reported at ss. Every register still sees CLK gated by GATE or SCE latched while CLK is low, so the netlist stays equivalent to the RTL. That is checked by the sign-off equivalence, not by the tree stage.
+
+The budget below is the farthest LDPC cluster (about 2,270 um east of the pin and 400 um south of the mid-line) on an express line, from the kit's ss tables with placement wire of 0.215 fF/um, 10% more wire inside a group, and the input-slew term of the plan's model.
+
+.. list-table:: Budget of the latest gated register at ss, placement parasitics
+   :header-rows: 1
+
+   * - Stage
+     - Load (pF)
+     - Delay (ns)
+     - Slew (ns)
+     - Arrival (ns)
+   * - Port, buf_2 driver into the root's 20.4 fF and the 20 fF port load
+     - 0.044
+     - 0.264
+     - 0.350
+     - 0.264
+   * - Root clkinv_8, four line heads beside it
+     - 0.090
+     - 0.293
+     - 0.201
+     - 0.557
+   * - Line head, 780 um, one load
+     - 0.188
+     - 0.371
+     - 0.346
+     - 0.928
+   * - Line node, 780 um, one load
+     - 0.188
+     - 0.437
+     - 0.357
+     - 1.364
+   * - Line node, 780 um, one load
+     - 0.188
+     - 0.442
+     - 0.359
+     - 1.806
+   * - Region node, three feeders over 550 um
+     - 0.191
+     - 0.444
+     - 0.364
+     - 2.250
+   * - Feeder, three clones over 250 um
+     - 0.071
+     - 0.271
+     - 0.174
+     - 2.521
+   * - Clone sdlclkp_4, one clkinv_8 beside it
+     - 0.023
+     - 0.401
+     - 0.146
+     - 2.923
+   * - Inverter, four leaves over 200 um
+     - 0.129
+     - 0.262
+     - 0.243
+     - 3.184
+   * - Leaf clkinv_8, 16 registers over 190 um
+     - 0.074
+     - 0.231
+     - 0.158
+     - 3.415
+
+The latest gated register is budgeted at 3.42 ns, or 3.15 ns after the arrival at the port. The ungated sinks farthest from the pin are as late. CHK0's clk1 and HAS's clk1 lie about 3.1 mm from the pin, and a region of 480 band sinks around them on an express line comes to 3.42 ns, 1.25 ns of it below the region node. A gated region 1.5 mm out that branches off the second node of a branch line comes to about 3.3 ns. Regions near the pin arrive 0.5 to 1 ns earlier and are padded. In the budget, the aim of 3.2 ns at the tree stage is therefore met only from the port. By the table, each 0.1 pF taken off a stage saves about 0.19 ns and each stage taken out about 0.3 ns, and nine stages lie between the root and a far gated register. Fewer would need either more clusters behind one feeder or longer wires on one stage, and both load a stage past 0.2 pF.
+
+Placement estimates missed the extracted arrival by 0.1 to 0.6 ns on route-3 and route-4, so the design is judged at the tree stage and again at global route, and goes to detailed routing only if global route holds 3.5 ns. Built on route-4's placement (runs/cts-4.rst), the tree came to 3.025 to 3.602 ns at the tree stage (3.339 ns from the port) and to 2.907 to 3.753 ns at global route (3.482 ns from the port), with skew of 0.577 and 0.846 ns. That is 0.43 ns earlier than route-4's tree at global route. Counted from the pin, as scripts/check_clock now counts, it holds 3.5 ns at global route with 0.018 ns to spare, and route-4's extracted arrivals came out about 0.15 ns earlier than its global route. It was not routed in detail in time for release 1.1, so its flow changes stay in runs/cts-4.diff and release 1.1 keeps route-4's tree. The budget's 3.42 ns was missed in two places. The root ended with eight loads (0.41 ns) and four fans of six heads (0.33 ns a fan), where the budget had 0.29 ns for the root and no fan. Lines that took one stage less for the parity of a gated region ran 1,140 um a stage and cost 0.48 to 0.61 ns each. The skew at global route needs the routed clock ECO to take about 0.25 ns off the early end. The latency limit stays a listed miss.
+
 Power
 -----
 

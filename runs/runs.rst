@@ -267,7 +267,7 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0.488
      - ci-7.rst
    * - measure-1
-     - route-4's final database, check_clock and views of the measure branch
+     - route-4's final database with check_clock and views of 074ee44
      - clock latency from the pin, both definitions
      - not timed
      -
@@ -276,3 +276,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - measure-1.rst
+   * - cts-4
+     - runs/cts-4.diff on 88a22f0, route-4's placement
+     - clock tree, eleven trials; global route of four
+     - +0.259 (kept tree, placement parasitics); +0.188 at global route
+     - 0
+     - +0.021; +0.001 at global route
+     - 0
+     - not routed
+     - 0.614
+     - cts-4.rst
