@@ -75,8 +75,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - 13
      - One APP read address drives four macros in two rows. At ss a dfxtp_4 gives 0.077 ns and a buf_8 0.047 to 0.065 ns at one pin, so about 200 pins fail the 0.04 ns slew limit.
      - medium
-     - Each macro gets its own copy of each address and mask net, ending in two clkinv_8, the last placed against the pin before any other driver. The limit is measured 10-90% and the cells 20-80%, so the last inverter must switch in 0.030 ns of its own measure, which the kit's tables allow only with a sharp input and about 1 fF of wire; the 5 um halo keeps it 7 to 9 um from the pin. Three attempts (clkinv_8 alone, a clkinv_4 first stage, a clkinv_8 first stage with the last inverters placed first) reached 0.0394 to 0.0426 ns at placement, so the item stays a listed miss.
-     - The sign-off electrical check at every corner; signoff/pending.
+     - Each macro gets its own copy of each address and mask net, ending in two clkinv_8, the last placed against the pin before any other driver. The limit is measured 10-90% and the cells 20-80%, so the last inverter must switch in 0.030 ns of its own measure, which the kit's tables allow only with a sharp input and about 1 fF of wire; the 5 um halo keeps it 7 to 9 um from the pin. Three attempts (clkinv_8 alone, a clkinv_4 first stage, a clkinv_8 first stage with the last inverters placed first) reached 0.0394 to 0.0426 ns at placement. A fourth notches the halo before every pin field, so that each last inverter sits across its pin (plan, "SRAM pin drivers"). It leaves 17 pins at 0.0401 to 0.0415 ns once routed, 11 because the router reaches the inverter's output at a finger up to 5.5 um aside and 6 on second-row inverters, so the item stays a listed miss.
+     - The sign-off electrical check at every corner; signoff/pending. scripts/check_targets.tcl lets the halo open only before these pins.
    * - 14
      - Three layers of degree 7: L+1 shares only column A with L, and L+2 first reads column G, which is last in L and absent from L+1. L writes G at cycle 19, but L+2 reads it at 16 and later overwrites L's update, while CHK keeps L's new message.
      - high

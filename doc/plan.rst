@@ -215,6 +215,70 @@ The die is 1.6:1, sized once at RTL freeze so that the synthesized cells and the
 
 Only orientations N, FS, FN and S are used, because the macros' supply pins are vertical met4 stripes. Clock, reset, symbol, control and test pins are on the west edge and the message output on the east edge. Signals route on met1 to met4; met5 carries power only.
 
+SRAM pin drivers
+----------------
+
+Every addr0, addr1 and wmask0 pin of the ten macros (203 pins) has its own driver, a clkinv_8 (``u_first``) and a clkinv_8 (``u_last``) in ``ndec_pin_driver``, behind a buf_6 that hides the long net from the source register. The macros' Liberty limits the slew at these pins to 0.04 ns, measured 10-90%, and the cell tables measure 20-80%, so ``u_last`` must switch in 0.030 ns. With the 0.05 ns edge that ``u_first`` gives into its 20.4 fF input, the kit's ss tables reach 0.030 ns at 7.9 fF falling and 8.1 fF rising, which leaves 1.0 to 1.2 fF of wire beside the pin's own 6.89 fF.
+
+The 5 um hard halo kept every cell, and so ``u_last``, 6 to 13 um from its pin. On route-4 the met4 pins on the top and bottom edges carried 1.3 to 3.2 fF of extracted wire and 82 of the 97 missed the limit, while the 106 met3 pins on the side edges, reached on met3 over about 6 um, carried 0.7 to 2.0 fF and 4 missed.
+
+Release 1.1 keeps route-4's floorplan, with the full halo. A floorplan with the halo cut back in front of the pins was built and routed as a trial (runs/notch-1.rst). Its flow changes are kept in runs/notch-1.diff against 88a22f0 and are not in the release flow. They are:
+
+- A notch opens the whole halo depth in front of each pin field, from 8.5 um before its first pin to 8.5 um past its last along a top or bottom edge, and 3 um either side of each pin on a side edge. The 203 pins give 112 notches.
+- The rows are first cut at the macro outline less 0.24 um, half the width of the met1 rail, so that the power grid lays its rails along them. They are then cut back to the halo pieces, so that the notches keep their rows and rails, and the rest of the halo has neither rows nor cells.
+- Each ``u_last`` is placed in the row nearest the edge with its outline across its pin, the fields taken from the left so that a tight field packs into as few rows as it needs. The four addr1 pins of a 32x256 macro lie within 2.7 um, so two of their inverters take the second row. ``u_first`` and the buffer go to the nearest free spots after all the last inverters are placed.
+
+The row grid decides how close the first row comes: 0.62 um below the south-row macros, 1.36 um above the north-row macros, and 2.68 um below DEINT, whose edge lies 0.04 um under a row's top so that that row is cut. At the floorplan, each ``u_last`` outline lies at most 4.61 um from the centre of its pin, 1.59 um on average. Once routed (runs/notch-1.rst), the 203 nets carry 0.09 to 2.25 fF of wire, 0.65 fF on average, against 0.67 to 3.17 fF on route-4, and 17 pins stay over the limit at up to 0.0415 ns. The router reaches the Y pin of ``u_last`` at one of three fingers, 0.23, 0.69 or 5.29 um from the cell's left edge. On 11 of the 17 it takes a finger 3.8 to 5.5 um aside from the macro pin and runs that far on met3 along the cell. The other six are second-row inverters of the addr1 fields, with 4.4 to 5.5 um of met4 up to their pins. The remaining steps are a straight via stack from the finger under each pin to the met4 pin, routed before the rest, and a first row for every inverter of a tight field.
+
+The sign-off DRC treats the macros as black boxes, so it cannot check a cell this close to one. The distance is legal for these reasons:
+
+- Every layer of a cell stays outside the macro outline. The cells' nwell and implants reach 0.19 um past their row and the met1 rails 0.24 um, and the rows keep 0.24 um from the macro.
+- Inside the outline, the kit's GDS of the three macros holds only met3 and met4 within 8 um of any edge (the vccd1 and vssd1 rings from 1.36 um inwards, via3 from 1.45 um, and the pins at the edge). Their nearest shapes of the other layers are given below, as scripts/macro_edge.py measures them. The widest spacing between a cell's layers and these is nwell to nwell at 1.27 um (nwell.2a), against at least 8.16 um.
+- The router keeps its wires from the macro's met1 and met2 obstruction, which starts 0.62 um inside the outline, and from its rings and pins on met3 and met4, which the LEF gives as pin shapes.
+- Latch-up (LU.2, LU.3) needs every diffusion within 15 um of a tap. A notch along a top or bottom edge is a row piece of its own and gets a tap at its start and others at most 28 um apart, so that no point lies more than 14 um from a tap in its row. A side notch extends a row, which gets a tap within 14 um of its end if it has none. The floorplan adds 225 taps for the notches.
+
+.. list-table:: Nearest shape to any macro edge
+   :header-rows: 1
+
+   * - Layer
+     - 32x256
+     - 8x1024
+     - 32x512
+   * - nwell
+     - 8.16 um
+     - 8.31 um
+     - 8.20 um
+   * - tap
+     - 8.38 um
+     - 8.61 um
+     - 8.42 um
+   * - diff
+     - 12.21 um
+     - 12.71 um
+     - 12.49 um
+   * - poly
+     - 12.08 um
+     - 12.58 um
+     - 12.36 um
+   * - li1
+     - 8.42 um
+     - 8.64 um
+     - 8.46 um
+   * - met1, met2
+     - 8.02 um
+     - 8.17 um
+     - 8.06 um
+   * - via3
+     - 1.45 um
+     - 1.45 um
+     - 1.45 um
+   * - met3, met4
+     - 0 (pins)
+     - 0 (pins)
+     - 0 (pins)
+
+scripts/check_targets.tcl holds the halo to this: it may open only in notches before address and mask pins, with no point of a notch more than 10 um from such a pin.
+
 Clocks
 ------
 

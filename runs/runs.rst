@@ -286,3 +286,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - not routed
      - 0.614
      - cts-4.rst
+   * - notch-1
+     - runs/notch-1.diff on 88a22f0, four threads
+     - routing; the ECO stopped on DRT-1231
+     - +0.292 (extracted, before the ECO)
+     - 0
+     - +0.008 (extracted, before the ECO)
+     - 0
+     - 0
+     - 0.625
+     - notch-1.rst
