@@ -1,7 +1,7 @@
 NDEC integration notes
 ======================
 
-NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-4 come from the database of the last whole sign-off run (runs/route-4.rst, runs/signoff-4.rst). route-4 is route-3's layout with 112 clock pads and one leaf driver added by the ECO stage, so the figures marked route-3 (runs/route-3.rst, runs/signoff-3.rst) still describe everything outside the clock tree. Those marked route-2 come from the run before it (runs/route-2.rst, runs/signoff-2.rst). Figures marked route-1 come from the earlier route-1 database (runs/route-1.rst, runs/views-1.rst) and have not been measured again. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
+NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-4 come from the database of route-4 (runs/route-4.rst, runs/signoff-4.rst), whose layout the release run of release 1.1 rebuilt unchanged (route-5, runs/signoff-5.rst). route-4 is route-3's layout with 112 clock pads and one leaf driver added by the ECO stage, so the figures marked route-3 (runs/route-3.rst, runs/signoff-3.rst) still describe everything outside the clock tree. Those marked route-2 come from the run before it (runs/route-2.rst, runs/signoff-2.rst). Figures marked route-1 come from the earlier route-1 database (runs/route-1.rst, runs/views-1.rst) and have not been measured again. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
 
 Hand-off views
 --------------
