@@ -296,3 +296,23 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      - 0.625
      - notch-1.rst
+   * - route-5, signoff-5
+     - 074ee44 (release 1.1)
+     - sign-off, from synthesis in a clean clone; layout equal to route-4's
+     - +0.489 (extracted ss)
+     - 0
+     - +0.030 (extracted ff)
+     - 0
+     - 0
+     - 0.626
+     - signoff-5.rst
+   * - ci-8
+     - fd96808
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     - 0.488
+     - ci-8.rst
