@@ -101,7 +101,7 @@ check-faults: global_place
 	env NETLIST=$(BUILD)/synth/ndec.v OUT_DB=$(FAULTS)/floorplan.odb CORE_WIDTH=2760.00 \
 	  $(OPENROAD) flow/floorplan.tcl > $(FAULTS)/floorplan.log
 	$(EXPECT_FAIL) "FAIL utilization" -- env DB=$(FAULTS)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
-	for fault in macro_orientation pin_side chain_domain met5_signal unconnected_supply; do \
+	for fault in macro_orientation pin_side chain_domain met5_signal halo_gap unconnected_supply; do \
 	  env FAULT=$$fault IN_DB=$(BUILD)/global_place/ndec.odb OUT_DB=$(FAULTS)/$$fault.odb \
 	    $(DAMAGE) > $(FAULTS)/$$fault.log || exit 1; \
 	done
@@ -112,6 +112,8 @@ check-faults: global_place
 	$(EXPECT_FAIL) "chain 0 \(core_clk\) holds" -- env DB=$(FAULTS)/chain_domain.odb \
 	  $(OPENROAD) scripts/check_targets.tcl
 	$(EXPECT_FAIL) "signal net msg_tvalid on met5" -- env DB=$(FAULTS)/met5_signal.odb \
+	  $(OPENROAD) scripts/check_targets.tcl
+	$(EXPECT_FAIL) "u_vit/u_surv/u_macro has no 5 um halo on its top edge" -- env DB=$(FAULTS)/halo_gap.odb \
 	  $(OPENROAD) scripts/check_targets.tcl
 	$(EXPECT_FAIL) "is not on a POWER net" -- env DB=$(FAULTS)/unconnected_supply.odb SDC=$(SDC) \
 	  REPORT=$(FAULTS)/unconnected_supply.txt $(OPENROAD) scripts/check_placed.tcl

@@ -67,20 +67,16 @@ proc trunk_node {name parent cell x y} {
   dict set clock_nodes $name [list $net $inverted $x $y $parent]
 }
 
-# A clock gate becomes a trunk node at (x, y). Its latch needs the upright
-# clock, so an inverted parent gets an inverter in front of the gate first.
-# The gate's output is weak, so it drives only a clkinv_8 beside it.
-proc gate_node {name gate parent x y} {
-  global clock_nodes
-  if {[lindex [dict get $clock_nodes $parent] 1]} {
-    trunk_node ${name}_driver $parent clkinv_8 $x [expr {$y + 5.44}]
-    set parent ${name}_driver
-  }
-  set master [$gate getMaster]
-  $gate setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
-  move_sink [$gate findITerm CLK] [lindex [dict get $clock_nodes $parent] 0]
-  dict set clock_nodes ${name}_gate [list [[$gate findITerm GCLK] getNet] 0 $x $y $parent]
-  trunk_node $name ${name}_gate clkinv_8 $x [expr {$y - 5.44}]
+# Copy of a clock gate with the same enable and test enable, driving a net of
+# its own. Its clock pin is joined to the tree later.
+proc clone_gate {gate index} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+  foreach pin {GATE SCE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+  set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_clone_$index"]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  return $clone
 }
 
 # Pin centre in um.
@@ -146,22 +142,57 @@ proc tap_levels {sinks leaf tap_count} {
 }
 
 # Leaf groups wider than leaf_span um (half-perimeter) are halved until they
-# fit, because a leaf's wire sets the clock-pin slew at tt.
-proc split_wide {groups} {
+# fit, because a leaf's wire sets the clock-pin slew at tt. Clusters of other
+# kinds pass a limit of their own.
+proc split_wide {groups {limit ""}} {
   global leaf_span
+  if {$limit eq ""} { set limit $leaf_span }
   set result {}
   foreach group $groups {
-    set xs [lmap point $group {lindex $point 0}]
-    set ys [lmap point $group {lindex $point 1}]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > $leaf_span && [llength $group] > 1} {
-      set result [concat $result [split_wide [split_points $group 1 2]]]
+    if {[span $group] > $limit && [llength $group] > 1} {
+      set result [concat $result [split_wide [split_points $group 1 2] $limit]]
     } else {
       lappend result $group
     }
   }
   return $result
+}
+
+# Halving leaves stray groups of a few points. A group of fewer than small
+# points joins the group with the nearest middle, as long as the union stays
+# within limit um and holds at most size points.
+proc merge_small {groups small limit size} {
+  set groups [lsort -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} $groups]
+  set done {}
+  while {[llength $groups]} {
+    set group [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    if {[llength $group] >= $small} {
+      lappend done $group
+      continue
+    }
+    lassign [middle_of $group] x y
+    set best ""
+    foreach list {groups done} {
+      set index 0
+      foreach other [set $list] {
+        set union [concat $group $other]
+        if {[llength $union] <= $size && [span $union] <= $limit} {
+          lassign [middle_of $other] other_x other_y
+          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $list $index] }
+        }
+        incr index
+      }
+    }
+    if {$best eq ""} {
+      lappend done $group
+    } else {
+      lassign $best distance list index
+      lset $list $index [concat [lindex [set $list] $index] $group]
+    }
+  }
+  return $done
 }
 
 # Stage delay and output transition at ss of a leaf or tree cell driving
@@ -290,12 +321,21 @@ proc clock_sinks {net} {
 }
 
 # Earliest and latest late rising arrival of each clock at its registers and
-# macros, at ss.
+# macros, at ss, and the latest less the arrival at the port. The timer puts
+# the port's driving cell on the port's net, so the port's arrival is read at
+# the pins that net drives.
 proc report_clock_windows {stage} {
   foreach clock {core_clk ctl_clk sym_clk} {
-    set arrivals [lmap pin [all_registers -edge_triggered -clock_pins -clock $clock] {get_property $pin arrival_max_rise}]
-    set early [tcl::mathfunc::min {*}$arrivals]
-    set late [tcl::mathfunc::max {*}$arrivals]
-    puts [format "%s: %s latency %.3f to %.3f ns at ss, skew %.3f ns" $stage $clock $early $late [expr {$late - $early}]]
+    set arrivals [lsort -real -index 0 [lmap pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+      list [get_property $pin arrival_max_rise] [get_full_name $pin]
+    }]]
+    lassign [lindex $arrivals 0] early
+    lassign [lindex $arrivals end] late latest
+    set net [[[ord::get_db_block] findBTerm $clock] getNet]
+    set port [tcl::mathfunc::max {*}[lmap iterm [$net getITerms] {
+      get_property [get_pins [$iterm getName /]] arrival_max_rise
+    }]]
+    puts [format "%s: %s latency %.3f to %.3f ns at ss, skew %.3f ns, %.3f ns from the port, latest %s" $stage $clock \
+      $early $late [expr {$late - $early}] [expr {$late - $port}] $latest]
   }
 }

@@ -10,7 +10,6 @@
 # two inverters and the nets behind the buffer are dont_touch: the resizer
 # stops with an error on a net whose loads it may not buffer.
 set block [ord::get_db_block]
-set halo [dbu $::env(MACRO_HALO)]
 set first_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6]
 
@@ -42,14 +41,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Orientation of a free spot for a cell at (x, y), or "" if none.
+# Orientation of a free spot for a cell at (x, y), or "" if none. The rows
+# are already cut to the halos and their notches.
 proc free_spot {x y width height} {
-  global segments taken macro_boxes halo
+  global segments taken
   if {![dict exists $segments $y]} { return "" }
-  foreach macro $macro_boxes {
-    if {$x < [$macro xMax] + $halo && $x + $width > [$macro xMin] - $halo &&
-        $y < [$macro yMax] + $halo && $y + $height > [$macro yMin] - $halo} { return "" }
-  }
   foreach rect $taken {
     lassign $rect a1 b1 a2 b2
     if {$x < $a2 && $x + $width > $a1 && $y < $b2 && $y + $height > $b1} { return "" }
@@ -61,8 +57,11 @@ proc free_spot {x y width height} {
   return ""
 }
 
-# Place inst FIRM in the free spot whose centre is nearest to (px, py).
-proc place_near {inst px py} {
+# Place inst FIRM in the free spot whose centre is nearest to (px, py). With
+# cover set, the spot whose outline comes nearest to the point wins instead,
+# and of equal spots the leftmost, so that the drivers of a tight pin field
+# taken from the left pack into as few rows as the field needs.
+proc place_near {inst px py {cover 0}} {
   global segments taken site row_height
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
@@ -74,7 +73,11 @@ proc place_near {inst px py} {
     set column [expr {int(round(double($px - $width / 2) / $site))}]
     for {set step -30} {$step <= 30} {incr step} {
       set x [expr {($column + $step) * $site}]
-      set distance [expr {abs($x + $width / 2 - $px) + abs($y + $height / 2 - $py)}]
+      if {$cover} {
+        set distance [expr {max(0, $x - $px, $px - $x - $width) + max(0, $y - $py, $py - $y - $height)}]
+      } else {
+        set distance [expr {abs($x + $width / 2 - $px) + abs($y + $height / 2 - $py)}]
+      }
       lappend candidates [list $distance $x $y]
     }
   }
@@ -124,9 +127,12 @@ foreach macro [$block getInsts] {
 # LAST INVERTERS
 set farthest 0
 set total 0
+set chains [lmap chain [lsort -integer -index 0 [lmap chain $chains {
+  list [lindex [centre [lindex $chain 0]] 0] $chain
+}]] {lindex $chain 1}]
 foreach chain $chains {
   lassign $chain iterm last first
-  set distance [place_near $last {*}[centre $iterm]]
+  set distance [place_near $last {*}[centre $iterm] 1]
   set farthest [expr {max($farthest, $distance)}]
   set total [expr {$total + $distance}]
 }
@@ -156,5 +162,5 @@ foreach chain $chains {
   [$iterm getNet] setDoNotTouch 1
   [[$last findITerm A] getNet] setDoNotTouch 1
 }
-puts [format "pin drivers: %d fixed at their SRAM pins, %.2f um away on average, the farthest %.2f um" \
+puts [format "pin drivers: %d fixed at their SRAM pins, %.2f um from the pin on average, at most %.2f um" \
   [llength $chains] [microns [expr {$total / max(1, [llength $chains])}]] [microns $farthest]]

@@ -85,14 +85,58 @@ foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft; continue }
   lappend hard [$blockage getBBox]
 }
+# The 5 um halo may open only in notches before address and mask pins, and
+# no point of a notch may lie more than 10 um from such a pin.
+set halo [expr {5 * $per_micron}]
+set reach [expr {10 * $per_micron}]
 foreach name [dict keys $orientations] {
-  set box [[$block findInst $name] getBBox]
-  set covered 0
-  foreach halo $hard {
-    if {[$halo xMin] <= [$box xMin] - 5 * $per_micron && [$halo yMin] <= [$box yMin] - 5 * $per_micron &&
-        [$halo xMax] >= [$box xMax] + 5 * $per_micron && [$halo yMax] >= [$box yMax] + 5 * $per_micron} { set covered 1 }
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  set bands [dict create \
+    bottom [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}] [$box yMin]] \
+    top [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] [$box yMax] [expr {[$box yMax] + $halo}]] \
+    left [list [$box yMin] [$box yMax] [expr {[$box xMin] - $halo}] [$box xMin]] \
+    right [list [$box yMin] [$box yMax] [$box xMax] [expr {[$box xMax] + $halo}]]]
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]]} continue
+    set pin [$iterm getBBox]
+    lappend pins [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
   }
-  if {!$covered} { fail "$name has no 5 um halo" }
+  dict for {edge band} $bands {
+    lassign $band low high depth_low depth_high
+    set along [expr {$edge in {bottom top}}]
+    set spans {}
+    foreach blockage $hard {
+      lassign [expr {$along ? [list [$blockage xMin] [$blockage xMax] [$blockage yMin] [$blockage yMax]]
+        : [list [$blockage yMin] [$blockage yMax] [$blockage xMin] [$blockage xMax]]}] b1 b2 d1 d2
+      if {$d1 <= $depth_low && $d2 >= $depth_high && $b2 > $low && $b1 < $high} { lappend spans [list $b1 $b2] }
+    }
+    set point $low
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span b1 b2
+      if {$b1 > $point} {
+        set served [lmap pin $pins {
+          lassign $pin x y
+          set position [expr {$along ? $x : $y}]
+          set across [expr {$along ? $y : $x}]
+          expr {$position >= $point && $position <= $b1 && $across >= $depth_low - $halo && $across <= $depth_high + $halo ? $position : [continue]}
+        }]
+        set open_end $point
+        foreach position [lsort -integer $served] {
+          if {$position - $open_end > $reach} break
+          set open_end [expr {$position + $reach}]
+        }
+        if {$open_end < $b1} {
+          fail [format "%s has no 5 um halo on its %s edge from %.2f to %.2f um" $name $edge [um $point] [um $b1]]
+        }
+      }
+      set point [expr {max($point, $b2)}]
+    }
+    if {$point < $high} {
+      fail [format "%s has no 5 um halo on its %s edge from %.2f to %.2f um" $name $edge [um $point] [um $high]]
+    }
+  }
 }
 if {$soft < 7} { fail "$soft soft blockages, the seven gaps between row macros need one each" }
 # Global placement may leave cells in a halo, which legalization clears, so

@@ -55,6 +55,18 @@ switch $::env(FAULT) {
     $encoder addPoint 200000 100000
     $encoder end
   }
+  halo_gap {
+    # The widest halo piece of the first north-row macro taken away.
+    set box [[$block findInst u_vit/u_surv/u_macro] getBBox]
+    set widest ""
+    foreach blockage [$block getBlockages] {
+      set piece [$blockage getBBox]
+      if {[$blockage isSoft] || [$piece yMin] < [$box yMax] || [$piece yMin] > [$box yMax] + 10000 ||
+          [$piece xMax] < [$box xMin] || [$piece xMin] > [$box xMax]} continue
+      if {$widest eq "" || [$piece getDX] > [[$widest getBBox] getDX]} { set widest $blockage }
+    }
+    odb::dbBlockage_destroy $widest
+  }
   unconnected_supply {
     # One cell's power pin taken off its net.
     foreach inst [$block getInsts] {
