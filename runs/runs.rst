@@ -316,3 +316,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      - 0.488
      - ci-8.rst
+   * - stacks-1
+     - runs/stacks-1.diff on 8d9fd14, notch-1's routed layout
+     - ECO step alone, no detailed route after it
+     - not timed
+     -
+     -
+     -
+     - 62 in the router's check on the stack nets
+     -
+     - stacks-1.rst
