@@ -119,48 +119,66 @@ proc pad_gain {count slew cell} {
   expr {$delay + $load_delay + 0.43 * ($input - 0.1) - 0.46 * ($slew - $out)}
 }
 
-set windows {}
-foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
-  set arrival [get_property $pin arrival_max_rise]
-  set net [get_full_name [get_nets -of_objects $pin]]
-  if {![dict exists $windows $net]} {
-    dict set windows $net [list $arrival $arrival]
-  } else {
-    lassign [dict get $windows $net] early late
-    dict set windows $net [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+proc leaf_windows {} {
+  set windows {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
+    set arrival [get_property $pin arrival_max_rise]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $windows $net]} {
+      dict set windows $net [list $arrival $arrival]
+    } else {
+      lassign [dict get $windows $net] early late
+      dict set windows $net [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+    }
   }
+  return $windows
 }
-set latest [tcl::mathfunc::max {*}[lmap {net window} $windows {lindex $window 1}]]
-set earliest [tcl::mathfunc::min {*}[lmap {net window} $windows {lindex $window 0}]]
-puts [format "eco: core_clk %.3f to %.3f ns at ss before the clock ECO" $earliest $latest]
 
+# A pad takes the leaf driver's 20 fF input off its parent net, so the
+# leaves left beside it come in earlier. After each pass the arrivals are
+# timed again, with the pads' own nets unextracted, and leaves that fell
+# out of the window are padded in a further pass.
 set padded 0
 set pads 0
-dict for {name window} $windows {
-  lassign $window early late
-  if {$early >= $latest - 0.5} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "eco: no net $name in the database" }
-  set driver [net_driver $net]
-  set cell [string map {sky130_fd_sc_hd__ ""} [[$driver getMaster] getName]]
-  if {$cell ni {clkinv_8 clkbuf_8}} {
-    puts "eco: leaf $name is driven by $cell, not padded"
-    continue
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set windows [leaf_windows]
+  set latest [tcl::mathfunc::max {*}[lmap {net window} $windows {lindex $window 1}]]
+  set earliest [tcl::mathfunc::min {*}[lmap {net window} $windows {lindex $window 0}]]
+  if {$pass == 1} {
+    puts [format "eco: core_clk %.3f to %.3f ns at ss before the clock ECO" $earliest $latest]
+  } else {
+    puts [format "eco: core_clk %.3f to %.3f ns at ss before pass %d of the pads" $earliest $latest $pass]
   }
-  set input [input_of $driver]
-  set slew [get_property [get_pins [$input getName /]] slew_max_rise]
-  set count 1
-  while {$count < 3 && $early + [pad_gain $count $slew $cell] < $latest - 0.45} { incr count }
-  while {$count > 1 && $late + [pad_gain $count $slew $cell] > $latest - 0.02} { incr count -1 }
-  lassign [$driver getLocation] x y
-  for {set pad 1} {$pad <= $count} {incr pad} {
-    set pad_net [clock_cell [$driver getName]_skew_$pad clkbuf_2 [microns $x] [microns $y] [$input getNet]]
-    move_sink $input $pad_net
+  set suffix [expr {$pass == 1 ? "skew" : "skew_$pass"}]
+  set pass_padded 0
+  dict for {name window} $windows {
+    lassign $window early late
+    if {$early >= $latest - 0.5} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name in the database" }
+    set driver [net_driver $net]
+    set cell [string map {sky130_fd_sc_hd__ ""} [[$driver getMaster] getName]]
+    if {$cell ni {clkinv_8 clkbuf_8}} {
+      puts "eco: leaf $name is driven by $cell, not padded"
+      continue
+    }
+    set input [input_of $driver]
+    set slew [get_property [get_pins [$input getName /]] slew_max_rise]
+    set count 1
+    while {$count < 3 && $early + [pad_gain $count $slew $cell] < $latest - 0.45} { incr count }
+    while {$count > 1 && $late + [pad_gain $count $slew $cell] > $latest - 0.02} { incr count -1 }
+    lassign [$driver getLocation] x y
+    for {set pad 1} {$pad <= $count} {incr pad} {
+      set pad_net [clock_cell [$driver getName]_${suffix}_$pad clkbuf_2 [microns $x] [microns $y] [$input getNet]]
+      move_sink $input $pad_net
+    }
+    incr pass_padded
+    incr pads $count
+    puts [format "  leaf %s %.3f to %.3f ns, %d pads of about %.3f ns" $name $early $late $count \
+      [pad_gain $count $slew $cell]]
   }
-  incr padded
-  incr pads $count
-  puts [format "  leaf %s %.3f to %.3f ns, %d pads of about %.3f ns" $name $early $late $count \
-    [pad_gain $count $slew $cell]]
+  incr padded $pass_padded
+  if {$pass_padded == 0} break
 }
 puts "eco: $padded leaves padded with $pads clkbuf_2"
 
