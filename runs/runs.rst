@@ -326,3 +326,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 62 in the router's check on the stack nets
      -
      - stacks-1.rst
+   * - route-6, signoff-6
+     - 8d9fd14, ECO from 302b4aa
+     - sign-off, from synthesis in a clean clone; fourth tree and notched halo
+     - +0.354 (extracted ss)
+     - 0
+     - +0.028 (extracted ff)
+     - 0
+     - 0
+     - 0.632
+     - route-6.rst, signoff-6.rst
