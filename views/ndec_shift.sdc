@@ -37,16 +37,16 @@ set_load 0.020 [get_ports *]
 # block, against the clock of the registers behind it.
 # Budgets of core_clk count from the register nearest its mean clock arrival at every
 # corner, as at_mean_arrival of the sign-off set-up chose it on this layout. Mean arrival:
-# 3.536 ns at ss_100C_1v60, 1.954 ns at tt_025C_1v80, 1.290 ns at ff_n40C_1v95. The register is at most 0.009 ns from it.
-set core_side [list -clock core_clk -reference_pin [get_pins {u_vit/u_traceback/bit_value$_DFF_P_/CLK}]]
+# 3.191 ns at ss_100C_1v60, 1.775 ns at tt_025C_1v80, 1.187 ns at ff_n40C_1v95. The register is at most 0.002 ns from it.
+set core_side [list -clock core_clk -reference_pin [get_pins {u_has/u_engine/s1_slot[3]$_DFF_PN0_/CLK}]]
 # Budgets of ctl_clk count from the register nearest its mean clock arrival at every
 # corner, as at_mean_arrival of the sign-off set-up chose it on this layout. Mean arrival:
-# 3.512 ns at ss_100C_1v60, 1.968 ns at tt_025C_1v80, 1.315 ns at ff_n40C_1v95. The register is at most 0.008 ns from it.
-set ctl_side [list -clock ctl_clk -reference_pin [get_pins {u_ctl/u_regs/leo_rate[64]$_DFFE_PN0P_/CLK}]]
+# 2.980 ns at ss_100C_1v60, 1.685 ns at tt_025C_1v80, 1.128 ns at ff_n40C_1v95. The register is at most 0.028 ns from it.
+set ctl_side [list -clock ctl_clk -reference_pin [get_pins {u_ctl/u_regs/gf_coef[154]$_DFFE_PN0P_/CLK}]]
 # Budgets of sym_clk count from the register nearest its mean clock arrival at every
 # corner, as at_mean_arrival of the sign-off set-up chose it on this layout. Mean arrival:
-# 1.918 ns at ss_100C_1v60, 1.075 ns at tt_025C_1v80, 0.726 ns at ff_n40C_1v95. The register is at most 0.000 ns from it.
-set sym_side [list -clock sym_clk -reference_pin [get_pins {u_sym_in/memory[3][11]$_DFFE_PP_/CLK}]]
+# 1.974 ns at ss_100C_1v60, 1.105 ns at tt_025C_1v80, 0.747 ns at ff_n40C_1v95. The register is at most 0.001 ns from it.
+set sym_side [list -clock sym_clk -reference_pin [get_pins {u_sym_in/memory[13][34]$_DFFE_PP_/CLK}]]
 
 set core_inputs [get_ports {msg_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7]}]
