@@ -1,7 +1,7 @@
 NDEC integration notes
 ======================
 
-NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-4 come from the database of route-4 (runs/route-4.rst, runs/signoff-4.rst), whose layout the release run of release 1.1 rebuilt unchanged (route-5, runs/signoff-5.rst). route-4 is route-3's layout with 112 clock pads and one leaf driver added by the ECO stage, so the figures marked route-3 (runs/route-3.rst, runs/signoff-3.rst) still describe everything outside the clock tree. Those marked route-2 come from the run before it (runs/route-2.rst, runs/signoff-2.rst). Figures marked route-1 come from the earlier route-1 database (runs/route-1.rst, runs/views-1.rst) and have not been measured again. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
+NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-7 come from the database of release 1.2 (runs/route-7.rst, runs/signoff-7.rst). Its floorplan, clock tree and pin drivers differ from the earlier layouts: the macro halos are notched before the SRAM pin fields, and every clock gate is cloned at its register clusters. Figures marked with an earlier run describe that run's layout and have not been measured again on route-7: route-4 (runs/route-4.rst, runs/signoff-4.rst, rebuilt unchanged by release 1.1 as route-5), route-3 (runs/route-3.rst, runs/signoff-3.rst), route-2 (runs/route-2.rst, runs/signoff-2.rst) and route-1 (runs/route-1.rst, runs/views-1.rst). The pin positions and the port budgets are set by the flow's settings and constraints, not by the layout, and are the same on every run. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
 
 Hand-off views
 --------------
@@ -125,7 +125,7 @@ The LEF obstructs li1 and met1 to met4 over the whole outline. On met3 it leaves
 
 Each signal pin carries the gate area (ANTENNAGATEAREA) and the diffusion area (ANTENNADIFFAREA) of the kit's cells that the block joins to it, so that the top's antenna check sees the input buffers, the output drivers and the block's own antenna diodes. The metal inside the block is not given as partial area.
 
-Static IR drop is held to 3% per rail inside the block, as the block's own share, with every SRAM macro counted at 5 mW (an estimate) and the supplies taken at the met5 pins. The block measured 0.045% at 145.2 mW on the testbench's workload (route-4, signoff-4). The top's drop comes on top of the block's and must be budgeted there.
+Static IR drop is held to 3% per rail inside the block, as the block's own share, with every SRAM macro counted at 5 mW (an estimate) and the supplies taken at the met5 pins. The block measured 0.053% at 151.2 mW on the testbench's workload (route-7, signoff-7). The top's drop comes on top of the block's and must be budgeted there.
 
 Clocks
 ------
@@ -137,7 +137,7 @@ Clocks
 
 Latency is measured from the clock pin, as the late arrival of the rising edge at a flop or macro clock pin less its late arrival at the pin, where the edge has the slew that the SDC's sky130_fd_sc_hd__buf_2 driver gives it and the sign-off's 5% derates apply. The driver's own delay into the pin lies outside the block, and the top adds it with its own driver.
 
-The Liberty model's insertion delays use the same definition without the derate. The table gives them for route-4, over rising and falling edges. scripts/check_clock applies the 5% late derate, so its figures are the model's rising-edge figures times 1.05, within 1 ps at every clock and corner.
+The Liberty model's insertion delays use the same definition without the derate. The table gives them for route-7, over rising and falling edges. scripts/check_clock applies the 5% late derate, so its figures are the model's rising-edge figures times 1.05, within 1 ps at every clock and corner.
 
 .. list-table::
    :header-rows: 1
@@ -147,19 +147,19 @@ The Liberty model's insertion delays use the same definition without the derate.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 2.934 to 3.596
-     - 1.627 to 1.984
-     - 1.072 to 1.294
+     - 2.655 to 3.260
+     - 1.491 to 1.847
+     - 1.002 to 1.220
    * - ``ctl_clk``
-     - 3.221 to 3.416
-     - 1.779 to 1.911
-     - 1.177 to 1.272
+     - 2.551 to 2.909
+     - 1.427 to 1.637
+     - 0.943 to 1.090
    * - ``sym_clk``
-     - 1.559 to 1.704
-     - 0.852 to 0.945
-     - 0.566 to 0.632
+     - 1.613 to 1.772
+     - 0.878 to 0.982
+     - 0.584 to 0.655
 
-On route-4, scripts/check_clock gives 3.215 to 3.775 ns for ``core_clk`` and 3.496 to 3.587 ns for ``ctl_clk`` at ss, over the 3.5 ns limit, and 2.082 and 1.358 ns at most at tt and ff. The skew of ``core_clk`` is 0.560 ns at ss, within the 0.6 ns limit (runs/measure-1.rst). The block is not signed off on latency.
+On route-7, scripts/check_clock gives 2.924 to 3.422 ns for ``core_clk`` and 2.881 to 3.054 ns for ``ctl_clk`` at ss, within the 3.5 ns limit, and 1.939 and 1.280 ns at most at tt and ff. The skew of ``core_clk`` is 0.498 ns at ss, 0.338 ns at tt and 0.220 ns at ff, within the 0.6 ns limit. The block meets its latency and skew limits at every corner in both modes.
 
 Port timing
 -----------

@@ -222,13 +222,13 @@ Every addr0, addr1 and wmask0 pin of the ten macros (203 pins) has its own drive
 
 The 5 um hard halo kept every cell, and so ``u_last``, 6 to 13 um from its pin. On route-4 the met4 pins on the top and bottom edges carried 1.3 to 3.2 fF of extracted wire and 82 of the 97 missed the limit, while the 106 met3 pins on the side edges, reached on met3 over about 6 um, carried 0.7 to 2.0 fF and 4 missed.
 
-Release 1.1 keeps route-4's floorplan, with the full halo. A floorplan with the halo cut back in front of the pins was built and routed as a trial (runs/notch-1.rst). Its flow changes are kept in runs/notch-1.diff against 88a22f0 and are not in the release flow. They are:
+Since release 1.2 the floorplan cuts the halo back in front of the pins. This was first built and routed as a trial (runs/notch-1.rst, with its flow changes in runs/notch-1.diff against 88a22f0), and the flow now does the same:
 
 - A notch opens the whole halo depth in front of each pin field, from 8.5 um before its first pin to 8.5 um past its last along a top or bottom edge, and 3 um either side of each pin on a side edge. The 203 pins give 112 notches.
 - The rows are first cut at the macro outline less 0.24 um, half the width of the met1 rail, so that the power grid lays its rails along them. They are then cut back to the halo pieces, so that the notches keep their rows and rails, and the rest of the halo has neither rows nor cells.
 - Each ``u_last`` is placed in the row nearest the edge with its outline across its pin, the fields taken from the left so that a tight field packs into as few rows as it needs. The four addr1 pins of a 32x256 macro lie within 2.7 um, so two of their inverters take the second row. ``u_first`` and the buffer go to the nearest free spots after all the last inverters are placed.
 
-The row grid decides how close the first row comes: 0.62 um below the south-row macros, 1.36 um above the north-row macros, and 2.68 um below DEINT, whose edge lies 0.04 um under a row's top so that that row is cut. At the floorplan, each ``u_last`` outline lies at most 4.61 um from the centre of its pin, 1.59 um on average. Once routed (runs/notch-1.rst), the 203 nets carry 0.09 to 2.25 fF of wire, 0.65 fF on average, against 0.67 to 3.17 fF on route-4, and 17 pins stay over the limit at up to 0.0415 ns. The router reaches the Y pin of ``u_last`` at one of three fingers, 0.23, 0.69 or 5.29 um from the cell's left edge. On 11 of the 17 it takes a finger 3.8 to 5.5 um aside from the macro pin and runs that far on met3 along the cell. The other six are second-row inverters of the addr1 fields, with 4.4 to 5.5 um of met4 up to their pins. The remaining steps are a straight via stack from the finger under each pin to the met4 pin, routed before the rest, and a first row for every inverter of a tight field.
+The row grid decides how close the first row comes: 0.62 um below the south-row macros, 1.36 um above the north-row macros, and 2.68 um below DEINT, whose edge lies 0.04 um under a row's top so that that row is cut. At the floorplan, each ``u_last`` outline lies at most 4.61 um from the centre of its pin, 1.59 um on average. Once routed (runs/notch-1.rst), the 203 nets carry 0.09 to 2.25 fF of wire, 0.65 fF on average, against 0.67 to 3.17 fF on route-4, and 17 pins stay over the limit at up to 0.0415 ns. In the flow (route-6 and route-7), 14 pins stay over at up to 0.0415 ns, against 86 at 0.0435 ns on route-4. The router reaches the Y pin of ``u_last`` at one of three fingers, 0.23, 0.69 or 5.29 um from the cell's left edge. On 11 of the 17 it takes a finger 3.8 to 5.5 um aside from the macro pin and runs that far on met3 along the cell. The other six are second-row inverters of the addr1 fields, with 4.4 to 5.5 um of met4 up to their pins. The remaining steps are a straight via stack from the finger under each pin to the met4 pin, routed before the rest, and a first row for every inverter of a tight field. Stacks drawn with the wire encoder in the ECO (runs/stacks-1.rst) left 2 pins over on notch-1's layout, both on second-row inverters, but their met3 pieces broke the router's spacing rules, so they are not in the flow.
 
 The sign-off DRC treats the macros as black boxes, so it cannot check a cell this close to one. The distance is legal for these reasons:
 
@@ -288,11 +288,13 @@ Latency is measured from the clock pin, as the late arrival of the rising edge a
 
 We budget from the kit's ss tables. A clkinv_8 takes 0.10 ns plus 1.15 ns for each pF it drives, its transition is about 1.7 ns per pF, and its input is 20.4 fF. A clkbuf_8 takes 0.29 ns plus 1.8 ns a pF, with a 3.9 fF input, so it is slower than an inverter at every load and serves only where a leaf must not invert. Each 0.1 ns of input transition above 0.05 ns adds about 0.045 ns. Placement-time wire is 0.215 fF/um (met3). A stage of 540 um of trunk with three or four inverter inputs therefore costs 0.40 to 0.45 ns, about 0.75 ns a mm, and a stage twice as long saves only about 0.2 ns a mm, because the wire's share of the load grows with it. The sdlclkp_4 gate costs 0.5 ns and the clkinv_8 behind it another 0.35 ns. This is why the route-1 tree ran ten to eleven stages of 0.35 to 0.45 ns from the pin to its farthest sinks.
 
+Releases 1.0 and 1.1 built the spine design below. Since release 1.2 the flow builds the fourth design, with a clock gate at every register cluster, described in its own subsection. Balance on the routed layout, ``ctl_clk`` and ``sym_clk`` are the same for both.
+
 - ``core_clk``: the pin is on the west edge at the mid-line. A clkinv_8 root beside it feeds a west node and a spine of clkinv_8 along the mid-line, one at each gap column of the macro rows (about 540 um apart). Each spine node drives the next one and an up and a down inverter beside it, which keep the rib wires off the spine. The ribs reach a node in the band in front of each macro row and one in the outer channel, for the macros' write-side clock pins. The trunk routes on met3 and met4 like the other clock nets. A non-default rule of double spacing stopped the routing stage's incremental global route with a heap underflow (GRT-0183) on a gated-spine net, so the trunk has none.
 - Clock gates: each gate sits at the first gap column at or east of its registers' west end, fed by the spine node one column west, and a gated spine of clkinv_8 runs east from it to the registers' east end. A gate nearer its registers' middle was tried and loaded the feeding spine node with about a millimetre of wire, which made the Viterbi page buffer later.
 - Local trees: the sinks of a node are cut into leaf groups of at most 16 behind a clkinv_8, or 10 behind a clkbuf_8 where the leaf must not invert, and a group wider than 250 um (half-perimeter) is halved. At tt this kept the clock-pin slew at 100 to 135 ps on route-2, but on route-3 the ten pins of one clkbuf_8 leaf of the LDPC gated clock reached 154 ps once routed, so leaf loads judged at placement need margin. The ECO stage therefore extracts tt too and gives any leaf over 140 ps a second driver of the same cell for half its sinks. The leaf drivers are grouped again by six (by ten above clkbuf_8 leaves, whose inputs are light). How many taps a node drives, at most eight, and which leaf cell it uses, are chosen from the table model above as the tree whose latest sink is earliest, counting the node's own load.
 - Balance: delay cells in front of early taps bring the latest sink of each tap to 0.3 ns before the latest sink of all, and a pad may pass its target by at most 0.3 of its step. Pads lighten the nodes above them, so the late unpadded taps come in earlier and the target sets the latency: the tree builds at 3.77 to 4.20 ns with placement parasitics, against 4.08 to 4.47 ns when lined up with the latest sink. The sinks around the west node hang on a local node beside it, so that each of their taps is balanced on its own rather than as one tap 0.31 ns wide.
-- Balance on the routed layout: placement estimates miss the extracted arrival by 0.04 to 0.59 ns depending on the subtree (about 0.1 ns on the LDPC gated tree, which holds the latest sinks, and 0.3 to 0.5 ns on the Viterbi and west subtrees, which hold the earliest), so the tree-stage balance cannot hold 0.6 ns by itself. route-3 came out at 0.717 ns. The ECO stage reads the extracted ss arrivals and puts one to three clkbuf_2 in front of every leaf whose earliest sink is more than 0.5 ns ahead of the latest, enough to bring it within 0.45 ns. Each pad is counted at its table delay less what the leaf driver gains from the sharper slew. On route-3 this took 112 pads on 106 leaves and gave 0.560 ns (runs/eco-3.rst).
+- Balance on the routed layout: placement estimates miss the extracted arrival by 0.04 to 0.59 ns depending on the subtree (about 0.1 ns on the LDPC gated tree, which holds the latest sinks, and 0.3 to 0.5 ns on the Viterbi and west subtrees, which hold the earliest), so the tree-stage balance cannot hold 0.6 ns by itself. route-3 came out at 0.717 ns. The ECO stage reads the extracted ss arrivals and puts one to three clkbuf_2 in front of every leaf whose earliest sink is more than 0.5 ns ahead of the latest, enough to bring it within 0.45 ns. Each pad is counted at its table delay less what the leaf driver gains from the sharper slew. On route-3 this took 112 pads on 106 leaves and gave 0.560 ns (runs/eco-3.rst). Since a pad lightens its parent net, the stage times the layout again after each pass and pads the leaves that fell out of the window, in up to three passes.
 - ``ctl_clk`` is balanced to ``core_clk``'s mean latency, because ctl and core paths are timed together. ``sym_clk`` is local to the input stage.
 
 The binding paths at ss are the far ends of the gated trees and the north-east band, about 2.2 mm of tree from the pin: the root with the port's buf_2 takes 0.66 ns, four spine or gated-spine stages 1.5 to 1.8 ns, the gate 0.5 ns and the local tree 1.1 to 1.4 ns. With placement parasitics that is 3.8 to 4.3 ns, and route-1 came out 0.25 to 0.6 ns earlier once extracted. The budget therefore does not close 3.5 ns with this cell set and floorplan: with clkinv_8 as the strongest clock cell, a trunk stage costs 0.6 to 0.75 ns a mm, and the farthest sinks need about 2.5 mm of trunk. A third design (runs/cts-3.rst) replaced the gated spines with stars of one load a wire and dropped the last spine node. It reached 3.465 to 3.921 ns at the tree stage, 0.26 ns earlier than the current tree, but 3.394 to 4.715 ns at global route, because the last column's up inverter, left without its spine node, drove two band nodes over 843 um. With that node kept it gave 3.560 to 4.101 ns at global route, 0.08 ns better than the current tree. Even where it held, the LDPC gate alone drives about 1,900 registers over 1.3 mm and would stay near 3.8 ns. The latency limit stays a listed miss. The remaining lever is a cloned LDPC gate, which changes the netlist.
@@ -373,7 +375,7 @@ The budget below is the farthest LDPC cluster (about 2,270 um east of the pin an
 
 The latest gated register is budgeted at 3.42 ns, or 3.15 ns after the arrival at the port. The ungated sinks farthest from the pin are as late. CHK0's clk1 and HAS's clk1 lie about 3.1 mm from the pin, and a region of 480 band sinks around them on an express line comes to 3.42 ns, 1.25 ns of it below the region node. A gated region 1.5 mm out that branches off the second node of a branch line comes to about 3.3 ns. Regions near the pin arrive 0.5 to 1 ns earlier and are padded. In the budget, the aim of 3.2 ns at the tree stage is therefore met only from the port. By the table, each 0.1 pF taken off a stage saves about 0.19 ns and each stage taken out about 0.3 ns, and nine stages lie between the root and a far gated register. Fewer would need either more clusters behind one feeder or longer wires on one stage, and both load a stage past 0.2 pF.
 
-Placement estimates missed the extracted arrival by 0.1 to 0.6 ns on route-3 and route-4, so the design is judged at the tree stage and again at global route, and goes to detailed routing only if global route holds 3.5 ns. Built on route-4's placement (runs/cts-4.rst), the tree came to 3.025 to 3.602 ns at the tree stage (3.339 ns from the port) and to 2.907 to 3.753 ns at global route (3.482 ns from the port), with skew of 0.577 and 0.846 ns. That is 0.43 ns earlier than route-4's tree at global route. Counted from the pin, as scripts/check_clock now counts, it holds 3.5 ns at global route with 0.018 ns to spare, and route-4's extracted arrivals came out about 0.15 ns earlier than its global route. It was not routed in detail in time for release 1.1, so its flow changes stay in runs/cts-4.diff and release 1.1 keeps route-4's tree. The budget's 3.42 ns was missed in two places. The root ended with eight loads (0.41 ns) and four fans of six heads (0.33 ns a fan), where the budget had 0.29 ns for the root and no fan. Lines that took one stage less for the parity of a gated region ran 1,140 um a stage and cost 0.48 to 0.61 ns each. The skew at global route needs the routed clock ECO to take about 0.25 ns off the early end. The latency limit stays a listed miss.
+Placement estimates missed the extracted arrival by 0.1 to 0.6 ns on route-3 and route-4, so the design is judged at the tree stage and again at global route, and goes to detailed routing only if global route holds 3.5 ns. Built on route-4's placement (runs/cts-4.rst), the tree came to 3.025 to 3.602 ns at the tree stage (3.339 ns from the port) and to 2.907 to 3.753 ns at global route (3.482 ns from the port), with skew of 0.577 and 0.846 ns. That is 0.43 ns earlier than route-4's tree at global route. Counted from the pin, as scripts/check_clock now counts, it holds 3.5 ns at global route with 0.018 ns to spare, and route-4's extracted arrivals came out about 0.15 ns earlier than its global route. It was not routed in detail in time for release 1.1, which kept route-4's tree. Since release 1.2 the flow builds it (the changes of runs/cts-4.diff). On the notched floorplan it cuts the gates into 97 clusters (60 LDPC, 18 Viterbi datapath, 9 Viterbi metrics, 8 GF buffer, 2 GF datapath) and comes to 3.068 to 3.689 ns at the tree stage (3.426 ns from the port, skew 0.620 ns) and to 2.992 to 3.691 ns at global route (3.420 ns from the port, skew 0.699 ns), with setup at +0.165 ns and hold at +0.001 ns. Extracted, the latest sink moved by only 0.01 ns, where route-3's and route-4's trees had come out about 0.15 ns earlier than at global route. After the clock ECO, route-7 gives 2.924 to 3.422 ns from the pin for ``core_clk`` at ss, skew 0.498 ns, and 2.881 to 3.054 ns for ``ctl_clk``, so latency and skew are met at every corner (runs/signoff-7.rst). The budget's 3.42 ns was missed in two places. The root ended with eight loads (0.41 ns) and four fans of six heads (0.33 ns a fan), where the budget had 0.29 ns for the root and no fan. Lines that took one stage less for the parity of a gated region ran 1,140 um a stage and cost 0.48 to 0.61 ns each. The skew at global route needs the routed clock ECO to take about 0.25 ns off the early end. On route-6 the ECO's single pass of 418 pads left 0.657 ns, because a pad takes the leaf driver's 20.4 fF input off its parent net and the unpadded leaves beside it then arrive earlier. The ECO now pads in up to three passes and times the layout again between them: on route-7 the passes padded 366, 232 and 39 leaves with 689 clkbuf_2 in all.
 
 Power
 -----

@@ -12,6 +12,9 @@ ci-9: CI with the fourth tree and the notched halo in the flow
    * - 302b4aa
      - the fourth clock tree, the notched halo with its halo-gap fault in check-faults, the ECO's router window fix
      - passed in 826 s
+   * - f6b9585
+     - the ECO's clock pads in passes
+     - passed in 744 s
 
 ::
 

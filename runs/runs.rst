@@ -336,3 +336,23 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      - 0.632
      - route-6.rst, signoff-6.rst
+   * - route-7, signoff-7
+     - f6b9585 on route-6's stages up to routing; views at 3e0c9e4 (release 1.2)
+     - sign-off; ECO with the clock pads in passes
+     - +0.289 (extracted ss)
+     - 0
+     - +0.007 (extracted ff)
+     - 0
+     - 0
+     - 0.633
+     - route-7.rst, signoff-7.rst
+   * - ci-9
+     - 302b4aa, f6b9585
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ci-9.rst

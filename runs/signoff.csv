@@ -1,15 +1,15 @@
 name,figure,value
 ndec,bench_ldpc_r12_cycles,1348
-ndec,cell_area_um2,626284
+ndec,cell_area_um2,633369
 ndec,core_area_um2,5.44108e+06
 ndec,die_area_um2,5.54305e+06
 ndec,excepted_endpoints,228
 ndec,exceptions,15
-ndec,hold_slack_ns,0.029552
+ndec,hold_slack_ns,0.007329
 ndec,max_delays_ns,62.5
 ndec,period_ns,12.5
-ndec,power_mw,145.226
-ndec,setup_slack_ns,0.489252
+ndec,power_mw,151.188
+ndec,setup_slack_ns,0.288742
 ndec,synth_cells,65731
-ndec,timed_endpoints,43410
-ndec,wire_length_um,4.31992e+06
+ndec,timed_endpoints,43594
+ndec,wire_length_um,4.39037e+06
