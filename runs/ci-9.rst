@@ -15,6 +15,9 @@ ci-9: CI with the fourth tree and the notched halo in the flow
    * - f6b9585
      - the ECO's clock pads in passes
      - passed in 744 s
+   * - 75a42c6
+     - release 1.2's views and records
+     - passed in 615 s
 
 ::
 
