@@ -18,7 +18,7 @@ cts: place
 
 route: cts
 	@$(STAGE) route --dir $(BUILD)/route \
-	  --inputs $(BUILD)/cts/ndec.odb $(SETUP) $(SDC) flow/route.tcl flow/clock_trunk.tcl flow/timing_report.tcl \
+	  --inputs $(BUILD)/cts/ndec.odb $(SETUP) $(SDC) flow/route.tcl flow/sram_wires.tcl flow/clock_trunk.tcl flow/timing_report.tcl \
 	    $(KIT_VIEWS) \
 	  --settings $(COMMON_SETTINGS) --outputs $(BUILD)/route/ndec.odb \
 	  -- env THREADS=$(BACKEND_THREADS) IN_DB=$(BUILD)/cts/ndec.odb OUT_DB=$(BUILD)/route/ndec.odb SDC=$(SDC) \

@@ -7,6 +7,14 @@ read_flow_constraints $::env(SDC)
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
+# SRAM PIN WIRES
+# Drawn before the router starts, so that it routes the rest around them.
+set ::sram_wires_mode route
+source flow/sram_wires.tcl
+set handle [open $reports/sram_wires.txt w]
+dict for {name drawn} $::sram_wires { puts $handle [list $name $drawn] }
+close $handle
+
 # GLOBAL ROUTE
 # At this size the stock 0.2 on every layer leaves met1 and met2 so full
 # that detailed routing takes hours, and met1 gives up most of its tracks to
@@ -83,6 +91,9 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas.
 }
 check_antennas -report_file $reports/antennas.rpt
 global_connect
+set changed [sram_wires_kept]
+puts "route: [expr {[dict size $::sram_wires] - [llength $changed]}] of [dict size $::sram_wires] SRAM pin wires kept whole by detailed routing"
+foreach name $changed { puts "  changed by the router: $name" }
 
 # REPORTS
 set violations 0
