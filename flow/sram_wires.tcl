@@ -1,27 +1,26 @@
 # SRAM PIN WIRES
 # The met4 address and mask pins on the macros' top and bottom edges must
-# switch in 0.04 ns, which leaves about 1 fF of wire (doc/plan.rst, "SRAM pin
-# drivers"). Left to itself, the router reaches the Y pin of u_last at one of
-# a few access points, often several microns aside from the macro pin, and
-# runs that far on met3 along the cell. Each such net is therefore drawn
-# here, before global routing, in the router's own form: a contact on the Y
-# bar at the met2 track nearest the pin, met2 to a met3 track, met3 to the
-# pin's column and met4 straight into the pin. The router then routes the
-# rest around these wires.
+# switch in 0.04 ns, which leaves about 1.4 fF of wire (doc/plan.rst, "SRAM
+# pin drivers"). Left to itself, the router reaches the Y pin of u_last at one
+# of a few access points, often several microns aside from the macro pin, and
+# runs that far on met3 along the cell. Each such net is therefore drawn here
+# in the router's own form: a contact on the Y li1 at the met2 track nearest
+# the pin, met2 to a met3 track, met3 to the pin's column and met4 straight
+# into the pin.
 #
 # Widths, spacings, minimum areas, track grids and via pads are read from the
 # technology. A candidate is drawn only where it keeps the spacing of every
-# power, macro and earlier drawn shape; a net without a legal candidate is left
-# to the router and named in the log.
+# power, macro and earlier drawn shape. A net without a legal candidate keeps
+# its route and is named in the log.
 #
-# Sourced with ::sram_wires_mode set to "route" (before global routing, when
-# no other signal net has a wire) or "trial" (on a routed database, where the
-# wires of other nets in the way are removed for the router to route again).
+# With ::sram_wires_mode "routed" the database is routed, and the wires of
+# other signal nets in the way are removed, in ::released, for the router to
+# connect again. With "empty" no signal net may have a wire in the way.
 # Afterwards ::sram_wires holds the drawn shapes of each net, which
 # sram_wires_kept compares with the nets' wires after detailed routing.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-if {![info exists ::sram_wires_mode]} { set ::sram_wires_mode route }
+if {![info exists ::sram_wires_mode]} { set ::sram_wires_mode routed }
 
 # Layers, rules and tracks
 foreach name {li1 mcon met1 via met2 via2 met3 via3 met4} {
@@ -263,7 +262,7 @@ proc blockers {net_name items} {
             set dx [expr {max(0, $a1 - $x2, $x1 - $a2)}]
             set dy [expr {max(0, $b1 - $y2, $y1 - $b2)}]
             if {$dx * $dx + $dy * $dy >= $needed * $needed} continue
-            if {$kind ne "wire" || $::sram_wires_mode ne "trial"} { return fixed }
+            if {$kind ne "wire" || $::sram_wires_mode ne "routed"} { return fixed }
             dict set found $owner_net 1
           }
         }
