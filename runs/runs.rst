@@ -356,3 +356,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - ci-9.rst
+   * - views-3
+     - route-7's views of 3e0c9e4 (release 1.2)
+     - scratch top at ss and ff
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-3.rst
