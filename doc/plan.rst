@@ -218,7 +218,25 @@ Only orientations N, FS, FN and S are used, because the macros' supply pins are 
 SRAM pin drivers
 ----------------
 
-Every addr0, addr1 and wmask0 pin of the ten macros (203 pins) has its own driver, a clkinv_8 (``u_first``) and a clkinv_8 (``u_last``) in ``ndec_pin_driver``, behind a buf_6 that hides the long net from the source register. The macros' Liberty limits the slew at these pins to 0.04 ns, measured 10-90%, and the cell tables measure 20-80%, so ``u_last`` must switch in 0.030 ns. With the 0.05 ns edge that ``u_first`` gives into its 20.4 fF input, the kit's ss tables reach 0.030 ns at 7.9 fF falling and 8.1 fF rising, which leaves 1.0 to 1.2 fF of wire beside the pin's own 6.89 fF.
+Every addr0, addr1 and wmask0 pin of the ten macros (203 pins) has its own driver, a clkinv_8 (``u_first``) and a clkinv_8 (``u_last``) in ``ndec_pin_driver``, behind a buf_6 that hides the long net from the source register. The macros' Liberty limits the slew at these pins to 0.04 ns, measured 10-90%, and the cell tables measure 20-80%, so ``u_last`` must switch in 0.030 ns.
+
+.. list-table:: Wire budget of one pin at ss (runs/wires-1_budget.py)
+   :header-rows: 1
+
+   * - Edge into ``u_first``
+     - ``u_first``'s edge into ``u_last`` (rise / fall)
+     - Wire beside the pin's 6.89 fF
+   * - 0.05 ns
+     - 0.051 / 0.053 ns
+     - 0.97 fF
+   * - 0.08 ns
+     - 0.052 / 0.054 ns
+     - 0.94 fF
+   * - 0.12 ns
+     - 0.059 / 0.060 ns
+     - 0.67 fF
+
+On route-7 the buffers gave ``u_first`` 0.062 ns on average and 0.105 ns at most, and ``u_first`` gave ``u_last`` 0.050 to 0.053 ns. The table takes the wire as one lumped load. The extracted layout allows more, because the wire's resistance shields part of it from the driver: across route-7's 203 pins the slew is about 0.0371 ns plus 0.0021 ns for each fF of extracted wire, which reaches the limit at about 1.4 fF. Fitted to the same nets, met2 and met3 add about 0.15 fF a um and met4 0.25 fF a um, most of it coupling to the met4 of the neighbouring pins 0.38 um away. The figures count that coupling as grounded, and the sign-off has no crosstalk analysis, so neighbouring bits that switch in opposite directions see a somewhat slower edge.
 
 The 5 um hard halo kept every cell, and so ``u_last``, 6 to 13 um from its pin. On route-4 the met4 pins on the top and bottom edges carried 1.3 to 3.2 fF of extracted wire and 82 of the 97 missed the limit, while the 106 met3 pins on the side edges, reached on met3 over about 6 um, carried 0.7 to 2.0 fF and 4 missed.
 
@@ -228,7 +246,13 @@ Since release 1.2 the floorplan cuts the halo back in front of the pins. This wa
 - The rows are first cut at the macro outline less 0.24 um, half the width of the met1 rail, so that the power grid lays its rails along them. They are then cut back to the halo pieces, so that the notches keep their rows and rails, and the rest of the halo has neither rows nor cells.
 - Each ``u_last`` is placed in the row nearest the edge with its outline across its pin, the fields taken from the left so that a tight field packs into as few rows as it needs. The four addr1 pins of a 32x256 macro lie within 2.7 um, so two of their inverters take the second row. ``u_first`` and the buffer go to the nearest free spots after all the last inverters are placed.
 
-The row grid decides how close the first row comes: 0.62 um below the south-row macros, 1.36 um above the north-row macros, and 2.68 um below DEINT, whose edge lies 0.04 um under a row's top so that that row is cut. At the floorplan, each ``u_last`` outline lies at most 4.61 um from the centre of its pin, 1.59 um on average. Once routed (runs/notch-1.rst), the 203 nets carry 0.09 to 2.25 fF of wire, 0.65 fF on average, against 0.67 to 3.17 fF on route-4, and 17 pins stay over the limit at up to 0.0415 ns. In the flow (route-6 and route-7), 14 pins stay over at up to 0.0415 ns, against 86 at 0.0435 ns on route-4. The router reaches the Y pin of ``u_last`` at one of three fingers, 0.23, 0.69 or 5.29 um from the cell's left edge. On 11 of the 17 it takes a finger 3.8 to 5.5 um aside from the macro pin and runs that far on met3 along the cell. The other six are second-row inverters of the addr1 fields, with 4.4 to 5.5 um of met4 up to their pins. The remaining steps are a straight via stack from the finger under each pin to the met4 pin, routed before the rest, and a first row for every inverter of a tight field. Stacks drawn with the wire encoder in the ECO (runs/stacks-1.rst) left 2 pins over on notch-1's layout, both on second-row inverters, but their met3 pieces broke the router's spacing rules, so they are not in the flow.
+The row grid decides how close the first row comes: 0.62 um below the south-row macros, 1.36 um above the north-row macros, and 2.68 um below DEINT, whose edge lies 0.04 um under a row's top so that that row is cut. At the floorplan, each ``u_last`` outline lies at most 4.61 um from the centre of its pin, 1.59 um on average. Once routed (runs/notch-1.rst), the 203 nets carry 0.09 to 2.25 fF of wire, 0.65 fF on average, against 0.67 to 3.17 fF on route-4, and 17 pins stay over the limit at up to 0.0415 ns. In the flow (route-6 and route-7), 14 pins stay over at up to 0.0415 ns, against 86 at 0.0435 ns on route-4. The router reaches the Y pin of ``u_last`` at one of three fingers, 0.23, 0.69 or 5.29 um from the cell's left edge. On 11 of the 17 it takes a finger 3.8 to 5.5 um aside from the macro pin and runs that far on met3 along the cell. The other six are second-row inverters of the addr1 fields, with 4.4 to 5.5 um of met4 up to their pins. Stacks drawn with the wire encoder in the ECO (runs/stacks-1.rst) left 2 pins over on notch-1's layout, both on second-row inverters, but their met3 pieces broke the router's spacing rules.
+
+Since release 1.3 the routing stage draws the 97 met4 pin nets on the macros' top and bottom edges itself (flow/sram_wires.tcl), in the router's own form: a contact on the Y li1 at the met2 track nearest the pin's column, met2 to a met3 track within 1.4 um, met3 to the pin's column, lengthened to the layer's minimum area where it is short, and met4 straight into the pin. Widths, spacings, areas, tracks and via pads come from the technology, and a wire is drawn only where it keeps its spacing to the power grid, the macros' pins and obstructions and the wires drawn before it. The stage draws them after its first detailed route, releases the 27 to 32 nets in their way and any net that meets its own pin on a router window edge, and routes those again. Drawn before global routing they stopped the detailed router (runs/route-8.rst). A contact under the pin costs about 0.5 to 1.0 fF in the first row and 1.2 to 1.6 fF in the second (runs/wires-1.rst), so a first-row inverter has margin and a second-row one sits at the budget's edge.
+
+The wires add metal only, on the kit's via definitions and the routing tracks, outside every macro outline except for the met4 that enters a pin, as the router's own wires do. They are judged by the router's check and the sign-off DRC like any routed net. No cell, well or tap is added.
+
+@@RESULT@@
 
 The sign-off DRC treats the macros as black boxes, so it cannot check a cell this close to one. The distance is legal for these reasons:
 

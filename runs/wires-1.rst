@@ -3,12 +3,12 @@ wires-1: SRAM pin wires drawn before the router, tried on route-7
 
 On route-7, release 1.2's layout, 14 of the 97 met4 address and mask pins on the macros' top and bottom edges were over their 0.04 ns slew limit at ss, worst 0.0415 ns. Across all 203 pins the slew follows the extracted wire closely, at about 0.0371 ns plus 0.0021 ns for each fF, so the wire budget is about 1.4 fF. Two layouts of the net broke it. On first-row inverters the router reached the Y pin at an access point up to 5.4 um aside from the macro pin and ran met3 back along the cell (``u_ldpc/u_chk2/u_macro/addr0[0]``: contact 0.23 um from the cell's left edge, pin 5.59 um from it, 1.80 fF). On second-row inverters it did the same and added the 2.72 um of the row (``addr1[7]`` of CHK2: 2.25 fF).
 
-flow/sram_wires.tcl draws each of the 97 nets in the router's own form: a contact on the Y li1 at the met2 track nearest the pin's column, met2 to a met3 track, met3 to the pin's column (lengthened to the layer's minimum area where it is short) and met4 straight into the pin. Rules, pads and tracks are read from the technology, and a wire is drawn only where it keeps its spacing to the power grid, the macros' pins and obstructions and the nets drawn before it. In the flow it runs in the routing stage before global routing.
+flow/sram_wires.tcl draws each of the 97 nets in the router's own form: a contact on the Y li1 at the met2 track nearest the pin's column, met2 to a met3 track, met3 to the pin's column (lengthened to the layer's minimum area where it is short) and met4 straight into the pin. Rules, pads and tracks are read from the technology, and a wire is drawn only where it keeps its spacing to the power grid, the macros' pins and obstructions and the nets drawn before it. d289499 put it in the routing stage before global routing, which stopped the detailed router (runs/route-8.rst). Since 8b72dbe it runs after the stage's first detailed route, as in this trial.
 
 Trial
 -----
 
-The trial ran the same file on route-7's ECO database in the mode for a routed layout (runs/wires-1_trial.tcl), where the wires of other nets in the way are removed for the router. It then routed in detail as the ECO does, extracted at ss with the maximum rules (runs/wires-1_extract.tcl) and read every pin in both modes (runs/wires-1_pins.tcl), each with 4 threads. Commands, from the repository with the kit folder of the build in KIT_DIR::
+The trial ran the file as of d289499 on route-7's ECO database in the mode for a routed layout (runs/wires-1_trial.tcl, whose mode that version called "trial"), where the wires of other nets in the way are removed for the router. It then routed in detail as the ECO does, extracted at ss with the maximum rules (runs/wires-1_extract.tcl) and read every pin in both modes (runs/wires-1_pins.tcl), each with 4 threads. Commands, from the repository with the kit folder of the build in KIT_DIR::
 
   env IN_DB=<route-7>/eco/ndec.odb SDC=constraints/ndec_func.sdc OUT=<trial> openroad -threads 4 -exit runs/wires-1_trial.tcl
   env DB=<trial>/ndec.odb SPEF=<trial>/ss.spef openroad -threads 4 -exit runs/wires-1_extract.tcl
@@ -46,5 +46,5 @@ The three pins still over are ``u_ldpc/u_app0/u_macro/addr1[7]`` (0.04024 ns, se
 Not done
 --------
 
-- The trial routed in the ECO's incremental mode. Whether a full detailed route keeps the drawn wires is known only from the flow's run (route-8).
+- The trial routed in the ECO's incremental mode, as the routing stage now does after its first detailed route (route-9 and route-10).
 - The second-row inverters of the tight addr1 fields keep their place. A first-row spot for each of them was not built.
