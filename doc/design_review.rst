@@ -1,7 +1,7 @@
 NDEC design review
 ==================
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix that is now in the plan, and the test or run that covers it. A second reading of the plan added rows 14 to 16, and a reading of the redesigned clock tree, with a trial build on the placed design, added rows 17 to 24. A reading of the fourth tree design (cloned gates and express lines) before its first build added rows 25 to 27. A reading of the SRAM pin wires and their budget added rows 28 to 35. It was made after the wires' first trial on route-7 (runs/wires-1.rst) and while the release's first build with them ran, not before it. Covers that come with a later stage say so.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix that is now in the plan, and the test or run that covers it. A second reading of the plan added rows 14 to 16, and a reading of the redesigned clock tree, with a trial build on the placed design, added rows 17 to 24. A reading of the fourth tree design (cloned gates and express lines) before its first build added rows 25 to 27. A reading of the SRAM pin wires and their budget added rows 28 to 35. It was made after the wires' first trial on route-7 (runs/wires-1.rst), while the first build with them ran, not before it. Covers that come with a later stage say so.
 
 .. list-table::
    :header-rows: 1
@@ -150,23 +150,23 @@ The plan was reviewed before design work by reading it against the requirements 
    * - 28
      - Where a drawn net's contact lies 0.36 to 0.62 um aside from the pin's column, the 0.33 um pads of the two met3 vias leave a gap of 5 to 265 nm along the 0.30 um wire between them. That is a met3 spacing error (m3.2) on 35 of the 97 nets, and the router's own check flags the same nets.
      - high
-     - The detailed route after the drawing takes these nets apart and routes them again, with no violation left (route stage, runs/wires-1.rst). A met3 patch as tall as the pads, in the wire's own path, and a check of the gaps between a net's own shapes and its pin were tried in runs/wires-2.rst and are not in the flow.
-     - The routing stage's router violations (0) and the sign-off DRC.
+     - runs/wires-2.diff adds a met3 patch as tall as the pads, in the wire's own path, and a check of the gaps between a net's own shapes and its pin. In the trials the detailed route took the unpatched nets apart and routed them again with no violation left. The drawing is not in the flow (row 30).
+     - The router's check in runs/wires-2.rst (0 violations); the sign-off DRC once the drawing is in the flow.
    * - 29
      - A second-row inverter drawn with straight met4 carries about 1.3 fF before the router adds anything, 0.39 to 0.67 fF of it coupling to the neighbouring pins' met4 0.38 um away, which leaves almost nothing of the 1.4 fF budget.
      - high
      - Not fixed. A met2 crossing of the first row, chosen by estimated capacitance, made the first-row neighbours worse (runs/wires-2.rst). The second-row pins stay at the budget's edge, as the pending row says.
      - The sign-off electrical check at ss in both modes.
    * - 30
-     - The routing stage with the drawn wires had never run when it went into the release build.
+     - The routing stage with the drawn wires had never run when its first full build started.
      - high
-     - Its first run (route-8) stopped with DRT-1231 on pins all over the block, because a detailed route with any net already routed takes the incremental path. The wires are now drawn after the first detailed route, in the way the trial had shown, and the release's runs record how many the router kept.
-     - runs/route-8.rst (the stopped run), runs/route-9.rst and runs/route-10.rst: the routing stage's kept count and router violations.
+     - Its first run (route-8) stopped with DRT-1231 on pins all over the block, because a detailed route with any net already routed takes the incremental path. Drawn after the first detailed route, in the same session (route-9), the wires were all put back as first routed. The drawing was taken out of the flow. It must run in a session of its own, as the trials did.
+     - runs/route-8.rst and runs/route-9.rst.
    * - 31
      - The check of the drawn wires only prints a count, and it looks only for missing shapes, so an added branch or stub reads as kept.
      - medium
-     - The count is in the routing stage's log and the run records, and the check reported 36 of 97 changed on the first trial, so it can fail. An exact comparison that also counts added shapes, which reported one more net once a wire was removed, was tried in runs/wires-2.rst and is not in the flow.
-     - The routing stage's log; runs/wires-1.rst.
+     - runs/wires-2.diff compares the whole set of shapes both ways and repeats the comparison after the ECO. On the trial it counted one more changed net once a drawn wire was removed, so it fails on a bad input. Not in the flow.
+     - runs/wires-1.rst and runs/wires-2.rst.
    * - 32
      - The spacing check of a candidate skips the net's own shapes and pin, so a via pad 0.115 um below its own macro pin (an m4.2 notch) passes it.
      - medium

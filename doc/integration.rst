@@ -211,11 +211,11 @@ Inputs are timed with a sky130_fd_sc_hd__buf_2 driver and outputs with a 20 fF l
 Liberty model
 -------------
 
-The model gives each port its clock, setup and hold at the inputs, clock-to-output tables over the load at the outputs, the pin capacitance, and the minimum and maximum insertion delay of each clock. It is written from the functional SDC without its driving cell, in one session for each corner, so that each file holds its own corner's delays. Each clock pin keeps the slew that the buf_2 driver gives it at that corner (0.341 ns rising at ss on core_clk), but not the driver's delay. It contains no OCV derate and no clock uncertainty. The top applies its own. The model's area is the block's outline, 2,970.68 x 1,865.92 um (5,543,051.2 um2), read from the database's die area.
+The model gives each port its clock, setup and hold at the inputs, clock-to-output tables over the load at the outputs, the pin capacitance, and the minimum and maximum insertion delay of each clock. It is written from the functional SDC without its driving cell, in one session for each corner, so that each file holds its own corner's delays. Each clock pin keeps the slew that the buf_2 driver gives it at that corner (0.338 ns rising at ss on core_clk on route-7), but not the driver's delay. It contains no OCV derate and no clock uncertainty. The top applies its own. The model's area is the block's outline, 2,970.68 x 1,865.92 um (5,543,051.2 um2), read from the database's die area.
 
 We placed the block in a scratch top with the kit's technology LEF, timed every boundary port with the model, and compared it with flat timing of the routed block under the same constraints and with the same buf_2 slew at the clock pins (runs/views-3.rst on route-7, after runs/views-1.rst and runs/views-2.rst on earlier layouts). With the top's 5% derates applied to the model, clock-to-output at all 85 timed outputs agreed with flat timing within 1 ps at ss and ff. The setup and hold arcs of the inputs are timing checks, which the top's cell-delay derate does not scale. They lack the 5% derate of the path inside the block, and over all 114 timed inputs of route-7 they read up to 0.595 ns (setup) and 0.296 ns (hold) optimistic at ss, and 0.188 ns and 0.102 ns at ff, the most at ``ctl_araddr[3]``. Without derates on either side the model agreed with flat timing within 1 ps, so the missing derate is the whole error. Until the model carries it, the top must keep that margin on NDEC's inputs, or time them flat with the block's netlist and SPEF. The margin belongs to the layout, and runs/views-3_input_margin.tcl measures it again on a newer one.
 
-The reset pins are bounded in the block's SDC by a maximum delay that ignores clock latency. The model turns that bound into setup arcs with the synchronizer clock's insertion delay already taken off, so they read up to 3.4 ns optimistic at ss (``ctl_rst_n``: 15.121 ns of slack in the model against 11.720 ns flat). The flat slack is above 10.9 ns on every reset pin.
+The reset pins are bounded in the block's SDC by a maximum delay that ignores clock latency. The model turns that bound into setup arcs with the synchronizer clock's insertion delay already taken off, so they read up to 2.881 ns optimistic at ss on route-7 (``ctl_rst_n``: 14.587 ns of slack in the model against 11.706 ns flat, runs/views-3.rst). The flat slack is at least 9.641 ns on every reset pin (``sym_rst_n`` at ss).
 
 A register in the top that launches into NDEC must be clocked at about NDEC's insertion delay. With the top's clock arriving at the NDEC pin at the same time as at its own register, hold at NDEC's inputs fails by about the insertion delay minus the path inside (up to 2.4 ns at ss in the trial, flat and model alike).
 
@@ -267,5 +267,5 @@ Not checked, and estimates
 - The abstract was read into OpenROAD in the scratch top, and all 213 pins were routed to from outside with no router violation. A GDS of a top with the block merged has not been checked by DRC or LVS.
 - The Liberty model's input checks carry no OCV derate (see "Liberty model"), and there is no model of shift mode.
 - The reset pins' arcs in the Liberty model read up to 3.4 ns optimistic, and the model was tried at ss and ff only (runs/views-2.rst).
-- The scratch-top comparisons of runs/views-1.rst and runs/views-2.rst used models with an ideal edge at the clock pins. The models with the pin slew have not been compared again.
+- The scratch-top comparisons of runs/views-1.rst and runs/views-2.rst used models with an ideal edge at the clock pins. runs/views-3.rst compared the models with the pin slew, release 1.2's, at ss and ff, but not at tt.
 - The delivered SDC takes one reference register for each clock at all three corners, while the block's sign-off chooses one in each corner's session. Both lie near the same mean, and the comment in the SDC gives how far the delivered one is from it. Timing with the delivered SDC was not compared with the sign-off's.

@@ -18,7 +18,7 @@ cts: place
 
 route: cts
 	@$(STAGE) route --dir $(BUILD)/route \
-	  --inputs $(BUILD)/cts/ndec.odb $(SETUP) $(SDC) flow/route.tcl flow/sram_wires.tcl flow/window_edges.tcl flow/clock_trunk.tcl flow/timing_report.tcl \
+	  --inputs $(BUILD)/cts/ndec.odb $(SETUP) $(SDC) flow/route.tcl flow/clock_trunk.tcl flow/timing_report.tcl \
 	    $(KIT_VIEWS) \
 	  --settings $(COMMON_SETTINGS) --outputs $(BUILD)/route/ndec.odb \
 	  -- env THREADS=$(BACKEND_THREADS) IN_DB=$(BUILD)/cts/ndec.odb OUT_DB=$(BUILD)/route/ndec.odb SDC=$(SDC) \
@@ -28,7 +28,7 @@ route: cts
 # Timing repair on extracted parasitics, with the changed nets routed again.
 eco: route
 	@$(STAGE) eco --dir $(BUILD)/eco \
-	  --inputs $(BUILD)/route/ndec.odb $(SETUP) $(SDC) flow/eco.tcl flow/window_edges.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
+	  --inputs $(BUILD)/route/ndec.odb $(SETUP) $(SDC) flow/eco.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
 	    $(KIT_VIEWS) \
 	  --settings $(COMMON_SETTINGS) --outputs $(BUILD)/eco/ndec.odb \
 	  -- env THREADS=$(BACKEND_THREADS) IN_DB=$(BUILD)/route/ndec.odb OUT_DB=$(BUILD)/eco/ndec.odb SDC=$(SDC) \

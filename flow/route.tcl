@@ -76,28 +76,6 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} { exit }
 # DETAILED ROUTE
 detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -droute_end_iter 64 -verbose 1
 
-# SRAM PIN WIRES
-# Drawn once the block is routed. With any net routed beforehand, detailed
-# routing takes its incremental path, computes no access points for the pins
-# of unrouted nets and stops (DRT-1231) all over the block.
-global_route -start_incremental
-set ::sram_wires_mode routed
-source flow/sram_wires.tcl
-set handle [open $reports/sram_wires.txt w]
-dict for {name drawn} $::sram_wires { puts $handle [list $name $drawn] }
-close $handle
-set released {}
-foreach name [dict keys $::released] { dict set released $name [$block findNet $name] }
-source flow/window_edges.tcl
-set window_nets [window_edge_nets $released]
-dict for {name entry} $window_nets {
-  odb::dbWire_destroy [[lindex $entry 0] getWire]
-  puts "  net $name at [lindex $entry 1]"
-}
-puts "route: [dict size $window_nets] nets with a pin cut by a router window edge"
-global_route -end_incremental -congestion_report_file $reports/congestion_wires.rpt
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
-
 # Diodes the router's own wiring still needs, then a repair pass.
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas.rpt]} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
@@ -105,9 +83,6 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas.
 }
 check_antennas -report_file $reports/antennas.rpt
 global_connect
-set changed [sram_wires_kept]
-puts "route: [expr {[dict size $::sram_wires] - [llength $changed]}] of [dict size $::sram_wires] SRAM pin wires kept whole by detailed routing"
-foreach name $changed { puts "  changed by the router: $name" }
 
 # REPORTS
 set violations 0

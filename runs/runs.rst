@@ -366,3 +366,63 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - views-3.rst
+   * - wires-1
+     - d289499 on route-7's ECO database
+     - trial: SRAM pin wires drawn and routed again, extracted at ss
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - wires-1.rst
+   * - route-8
+     - d289499 on route-6's stages up to the clock tree
+     - routing, stopped (DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     -
+     - route-8.rst
+   * - wires-2
+     - runs/wires-2.diff on route-7's ECO database
+     - trial: patches, own-gap check, met2 crossing
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - wires-2.rst
+   * - route-9
+     - 8b72dbe on route-6's stages up to the clock tree
+     - final views; sign-off not recorded
+     - +0.429 (extracted, before the ECO's repair)
+     - 0
+     - -0.046 (extracted, before the ECO's repair)
+     -
+     - 0 (router)
+     -
+     - route-9.rst
+   * - route-10
+     - 8b72dbe, from synthesis
+     - ECO, stopped; equal to route-6 and route-9 stage for stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - route-10.rst
+   * - ci-10
+     - 07500a8 and the closing commit
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ci-10.rst

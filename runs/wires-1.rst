@@ -3,7 +3,7 @@ wires-1: SRAM pin wires drawn before the router, tried on route-7
 
 On route-7, release 1.2's layout, 14 of the 97 met4 address and mask pins on the macros' top and bottom edges were over their 0.04 ns slew limit at ss, worst 0.0415 ns. Across all 203 pins the slew follows the extracted wire closely, at about 0.0371 ns plus 0.0021 ns for each fF, so the wire budget is about 1.4 fF. Two layouts of the net broke it. On first-row inverters the router reached the Y pin at an access point up to 5.4 um aside from the macro pin and ran met3 back along the cell (``u_ldpc/u_chk2/u_macro/addr0[0]``: contact 0.23 um from the cell's left edge, pin 5.59 um from it, 1.80 fF). On second-row inverters it did the same and added the 2.72 um of the row (``addr1[7]`` of CHK2: 2.25 fF).
 
-flow/sram_wires.tcl draws each of the 97 nets in the router's own form: a contact on the Y li1 at the met2 track nearest the pin's column, met2 to a met3 track, met3 to the pin's column (lengthened to the layer's minimum area where it is short) and met4 straight into the pin. Rules, pads and tracks are read from the technology, and a wire is drawn only where it keeps its spacing to the power grid, the macros' pins and obstructions and the nets drawn before it. d289499 put it in the routing stage before global routing, which stopped the detailed router (runs/route-8.rst). Since 8b72dbe it runs after the stage's first detailed route, as in this trial.
+flow/sram_wires.tcl draws each of the 97 nets in the router's own form: a contact on the Y li1 at the met2 track nearest the pin's column, met2 to a met3 track, met3 to the pin's column (lengthened to the layer's minimum area where it is short) and met4 straight into the pin. Rules, pads and tracks are read from the technology, and a wire is drawn only where it keeps its spacing to the power grid, the macros' pins and obstructions and the nets drawn before it. d289499 put it in the routing stage before global routing, which stopped the detailed router (runs/route-8.rst). 8b72dbe then drew them after the stage's first detailed route, in the same session, where the second detailed route lost them (runs/route-9.rst), and the flow no longer draws them.
 
 Trial
 -----
@@ -46,5 +46,5 @@ The three pins still over are ``u_ldpc/u_app0/u_macro/addr1[7]`` (0.04024 ns, se
 Not done
 --------
 
-- The trial routed in the ECO's incremental mode, as the routing stage now does after its first detailed route (route-9 and route-10).
+- The trial routed in a session of its own on a routed database. In the routing stage's own session the drawn wires were lost (route-9).
 - The second-row inverters of the tight addr1 fields keep their place. A first-row spot for each of them was not built.

@@ -53,4 +53,4 @@ The met2 crossing helped the second row a little and hurt the first. The second-
 
 The patches did not make the router keep more nets: 60 of 97 against 61. Removing one drawn wire after the route made the exact check count one more changed net (37 to 38), so it fails on a bad input.
 
-The diff is not in the flow. The release build of 1.3 had started with 8b72dbe's drawing before these trials ended, and a change of the routing stage reruns it and everything after it.
+The diff is not in the flow. The full builds had started with 8b72dbe's drawing before these trials ended, and that drawing was then taken out of the flow, because the routing stage lost it (runs/route-9.rst).

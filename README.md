@@ -4,9 +4,13 @@ NDEC is the navigation-message decoder of a GNSS receiver SoC. It deinterleaves 
 
 ![NDEC: the ten SRAM macros, the placed cells shaded by density, and the core_clk trunk in red (route-7)](runs/layout.png)
 
-The block is **not signed off**. Release 1.2 is 3e0c9e4, whose views come from route-7. The sign-off command on route-7 (signoff-7) ended SIGNOFF FAIL with 28 checks passed: rebuilt failed because its checkout still held release 1.1's views, and it passed 6 of 6 once route-7's views were committed. The only sign-off item still open is the electrical check's SRAM address and mask pins: 14 pins over their 0.04 ns slew limit in each mode, worst 0.0415 ns (release 1.1: 86 pins, 0.0435 ns). It stands in the pending list with its cause. The clock latency and skew of scripts/check_clock, the other miss of releases 1.0 and 1.1, now pass at every corner: core_clk reaches 3.422 ns from the pin at ss against 3.5 ns, with skew 0.498 ns against 0.6 ns. Release 1.2 takes two changes into the flow: every clock gate is cloned at its register clusters, with a line of its own to each region (doc/plan.rst, "Fourth design"), and the macro halos are notched before the SRAM pin fields so that each last driver sits across its pin (doc/plan.rst, "SRAM pin drivers"). `signoff run --release` was skipped, because an item is pending.
+The block is **not signed off**. Release 1.2 is 3e0c9e4, whose views come from route-7, and it is still the latest release: no release 1.3 was cut. The sign-off command on route-7 (signoff-7) ended SIGNOFF FAIL with 28 checks passed. rebuilt failed because its checkout still held release 1.1's views, and it passed 6 of 6 once route-7's views were committed. The only sign-off item still open is the electrical check's SRAM address and mask pins: 14 pins over their 0.04 ns slew limit in each mode, worst 0.0415 ns (release 1.1: 86 pins, 0.0435 ns). It stands in the pending list with its cause. The clock latency and skew of scripts/check_clock pass at every corner: core_clk reaches 3.422 ns from the pin at ss against 3.5 ns, with skew 0.498 ns against 0.6 ns.
 
-The release's layout was not built by one uninterrupted command. route-6 ran `make signoff` from synthesis in a clean clone of 8d9fd14, with the ECO stage taken from 302b4aa, and left core_clk skew at 0.657 ns. f6b9585 changed only the ECO's clock pads, and route-7 reran the ECO and everything after it on route-6's routed database, kept by content hash in a clean clone of f6b9585. The rebuilt check ran again at 3e0c9e4 on route-7's build, after the views were committed, and passed 6 of 6. Release 1.1 was 074ee44 (signoff-5) and release 1.0 8e62fa8 (signoff-4), both delivered not signed off.
+A fifth attempt at the SRAM pins drew the 97 met4 pin nets in the router's own form, with a contact under each pin and met4 straight into it (doc/plan.rst, "SRAM pin drivers"). Drawn on route-7's routed layout in a session of their own, the wires left 3 pins over, and 1 with the fixes of a review, at up to 0.0402 ns (runs/wires-1.rst, runs/wires-2.rst). In the flow they did not take. Drawn before global routing they stopped the detailed router (route-8), and drawn after the first detailed route, in the same session, they were all put back as first routed, so route-9 gave route-7's 14 pins within 0.01 ps (runs/route-9.rst). The step was taken out of the flow again, which is release 1.2's, and the next attempt draws the wires in a session of their own.
+
+A release run from synthesis (route-10, one `make signoff` in a clean clone of 8b72dbe with an empty build folder) was stopped in its ECO stage, because it would have run past this session. Up to there every stage output it wrote equals, byte for byte, the same stage of route-6 or route-9 (runs/route-10.rst), so the flow repeats through routing. The repeat of the ECO and the views, and a sign-off verdict from one uninterrupted run, are still to be shown: release 1.2's layout came from two commands (route-6 up to routing and route-7 from the ECO on). `signoff run --release` was not run, because an item is pending. Release 1.1 was 074ee44 (signoff-5) and release 1.0 8e62fa8 (signoff-4), both delivered not signed off.
+
+The margins that route-7 left thin were not measured again, because the flow's layout is still route-7's: hold +0.007 ns at ff, latency 0.078 ns under 3.5 ns, skew 0.102 ns under 0.6 ns. The Liberty model's input margins and the scratch-top comparison were measured again on release 1.2's views (runs/views-3.rst, doc/integration.rst).
 
 The RTL is frozen at b770820 (doc/plan.rst, "RTL freeze"). Sign-off timing is flat: the block is one level, and every path is timed on the whole extracted layout.
 
@@ -25,7 +29,7 @@ Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup
 | Port-register skew | signoff bar | PASS, 0.262 ns | f6b9585, signoff-7 |
 | Clock latency from each clock pin, every corner | <= 3.5 ns | PASS: core_clk 2.924 to 3.422 ns, ctl_clk 2.881 to 3.054 ns at ss; 1.939 and 1.280 ns at most at tt and ff (release 1.1: 3.775 ns at ss) | f6b9585, signoff-7 (scripts/check_clock) |
 | Clock skew | <= 0.6 ns | PASS: 0.498 ns at ss (core_clk; 0.102 ns of margin), 0.338 ns at tt, 0.220 ns at ff | f6b9585, signoff-7 (scripts/check_clock) |
-| Slew, capacitance, fanout | Liberty and SDC limits | every logic net passes; **missed** on 14 SRAM address and mask pins, worst 0.0415 ns against 0.04 (DR-13, four attempts; release 1.1: 86 pins, 0.0435 ns) | f6b9585, signoff-7 |
+| Slew, capacitance, fanout | Liberty and SDC limits | every logic net passes; **missed** on 14 SRAM address and mask pins, worst 0.0415 ns against 0.04 (DR-13, five attempts; release 1.1: 86 pins, 0.0435 ns; the fifth, 8b72dbe in route-9, gave the same 14 pins) | f6b9585, signoff-7; 8b72dbe, route-9 |
 | Hold buffers | < 8% of cell area | 67 buffers, 0.11% | f6b9585, signoff-7 (scripts/check_hold_share.tcl) |
 | Routing, antennas, LVS | no violation | PASS | f6b9585, signoff-7 |
 | DRC | no violation | PASS, 0 violations (density not checked, the macros are the kit's black boxes) | f6b9585, signoff-7 |
