@@ -248,11 +248,11 @@ Since release 1.2 the floorplan cuts the halo back in front of the pins. This wa
 
 The row grid decides how close the first row comes: 0.62 um below the south-row macros, 1.36 um above the north-row macros, and 2.68 um below DEINT, whose edge lies 0.04 um under a row's top so that that row is cut. At the floorplan, each ``u_last`` outline lies at most 4.61 um from the centre of its pin, 1.59 um on average. Once routed (runs/notch-1.rst), the 203 nets carry 0.09 to 2.25 fF of wire, 0.65 fF on average, against 0.67 to 3.17 fF on route-4, and 17 pins stay over the limit at up to 0.0415 ns. In the flow (route-6 and route-7), 14 pins stay over at up to 0.0415 ns, against 86 at 0.0435 ns on route-4. The router reaches the Y pin of ``u_last`` at one of three fingers, 0.23, 0.69 or 5.29 um from the cell's left edge. On 11 of the 17 it takes a finger 3.8 to 5.5 um aside from the macro pin and runs that far on met3 along the cell. The other six are second-row inverters of the addr1 fields, with 4.4 to 5.5 um of met4 up to their pins. Stacks drawn with the wire encoder in the ECO (runs/stacks-1.rst) left 2 pins over on notch-1's layout, both on second-row inverters, but their met3 pieces broke the router's spacing rules.
 
-A fifth attempt, built in route-9 from 8b72dbe (its flow change is kept in runs/route-9.diff), drew the 97 met4 pin nets on the macros' top and bottom edges in the routing stage (flow/sram_wires.tcl there), in the router's own form: a contact on the Y li1 at the met2 track nearest the pin's column, met2 to a met3 track within 1.4 um, met3 to the pin's column, lengthened to the layer's minimum area where it is short, and met4 straight into the pin. Widths, spacings, areas, tracks and via pads came from the technology, and a wire was drawn only where it kept its spacing to the power grid, the macros' pins and obstructions and the wires drawn before it. Drawn before global routing, the wires stopped the detailed router (runs/route-8.rst), so 8b72dbe drew them after the stage's first detailed route, released the 27 to 32 nets in their way and any net that met its own pin on a router window edge, and routed those again. A contact under the pin costs about 0.5 to 1.0 fF in the first row and 1.2 to 1.6 fF in the second (runs/wires-1.rst), so a first-row inverter has margin and a second-row one sits at the budget's edge.
+A fifth attempt, built in route-9 from 8b72dbe (its flow change is kept in runs/route-9.diff), drew the 97 met4 pin nets on the macros' top and bottom edges in the routing stage (flow/sram_wires.tcl there), in the router's own form: a contact on the Y li1 at the met2 track nearest the pin's column, met2 to a met3 track within 1.4 um, met3 to the pin's column, lengthened to the layer's minimum area where it is short, and met4 straight into the pin. Widths, spacings, areas, tracks and via pads came from the technology, and a wire was drawn only where it kept its spacing to the power grid, the macros' pins and obstructions and the wires drawn before it. Drawn before global routing, the wires stopped the detailed router (runs/route-8.rst), so 8b72dbe drew them after the stage's first detailed route, released the 27 to 32 nets in their way and any net that met its own pin on a router window edge, and routed those again. On route-7's layout the drawn nets carried 0.78 fF on average in the first row and 1.27 fF in the second (runs/wires-1.rst), so a first-row inverter has margin and a second-row one sits at the budget's edge.
 
-The wires add metal only, on the kit's via definitions and the routing tracks, outside every macro outline except for the met4 that enters a pin, as the router's own wires do. They are judged by the router's check and the sign-off DRC like any routed net. No cell, well or tap is added.
+The wires added metal only, on the kit's via definitions and the routing tracks, outside every macro outline except for the met4 that enters a pin, as the router's own wires do, so the router's check and the sign-off DRC judge them like any routed net. No cell, well or tap was added.
 
-In the flow this attempt did not take. The second detailed route, in the same session as the first, put all 97 nets and the nets released for them back exactly as the first had routed them (route-9: 0 of 97 kept, every one identical to route-6's), and route-9's pins came out as route-7's within 0.01 ps, 14 over at up to 0.0415 ns. The trials had read the routed database in a session of their own, where the router kept 60 to 61 of the wires and left 1 to 3 pins over at up to 0.0402 ns (runs/wires-1.rst, runs/wires-2.rst). The step is therefore not in the flow, which stays at release 1.2's. The next step is to draw the wires in a session of their own after the routing stage, with the patches and checks of runs/wires-2.diff, and to give the second-row inverters of the tight addr1 fields a route under 1.3 fF, which neither the straight met4 nor the met2 crossing of the first row reached.
+In the flow this attempt did not take. The second detailed route, in the same session as the first, put all 97 nets back exactly as the first had routed them (route-9: 0 of 97 kept, every one identical to route-6's), and route-9's pins came out as route-7's within 0.01 ps, 14 over at up to 0.0415 ns. The trials had read the routed database in a session of their own, where the router kept 60 or 61 of the wires and left 3 pins over, and 1 with the patches of runs/wires-2.diff, at up to 0.0402 ns. A met2 crossing of the first row for the second-row inverters left 7, at up to 0.0411 ns (runs/wires-1.rst, runs/wires-2.rst). The step is therefore not in the flow, which stays at release 1.2's. The next step is to draw the wires in a session of their own after the routing stage, with the patches and checks of runs/wires-2.diff, and to give the second-row inverters of the tight addr1 fields a route under 1.3 fF, which neither the straight met4 nor the met2 crossing of the first row reached.
 
 The sign-off DRC treats the macros as black boxes, so it cannot check a cell this close to one. The distance is legal for these reasons:
 
