@@ -12,9 +12,9 @@ ci-10: CI beside the builds of the SRAM pin wires
    * - 07500a8
      - 8b72dbe's routing stage with the drawn wires, the views-3 and wires records
      - passed in 1,450 s, at the lowest priority beside route-9 and route-10 on the same cores
-   * - @@CIFINAL@@
-     - the flow back at release 1.2's, with this session's records
-     - @@CIRESULT@@
+   * - 8d324bb
+     - the flow back at release 1.2's, with the records of route-9 and route-10
+     - passed in 1,172 s, beside route-9's sign-off and a routing trial on the same cores
 
 ::
 

@@ -62,7 +62,7 @@ The release's figures took two commands. route-6's `make signoff` ran 13,596 s (
 | `make check-faults check-own-faults` | Shows each of the project's own checks failing on a planted fault. |
 | `python3 model/selftest.py` | Self-test of the reference model. |
 
-Each stage reruns only when the content of its inputs changes; the thread count is part of a stage's command, and make uses eight. `make test` took 744 s (12 min) from a clean clone of f6b9585 with an empty HOME (runs/ci-9.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
+Each stage reruns only when the content of its inputs changes; the thread count is part of a stage's command, and make uses eight. `make test` took 1,172 s (20 min) from a clean clone of 8d324bb with an empty HOME, beside other runs on the same cores (runs/ci-10.rst), and 744 s on f6b9585 (runs/ci-9.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
 
 The project's own checks stand beside the sign-off command for what it does not measure: the scan shift through every chain (scripts/scan_shift), the four-state reset simulation in Icarus (scripts/xprop_check), clock latency, skew and tree slew at every corner and mode (scripts/check_clock), the share of hold buffers (scripts/check_hold_share.tcl), the starting utilization (scripts/check_floorplan.tcl), the excluded cells in every netlist (scripts/check_cells) and the floorplan, pin and chain targets (scripts/check_targets.tcl). Each is seen to fail on a planted input in `make check-faults check-own-faults`.
 
