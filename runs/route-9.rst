@@ -10,7 +10,12 @@ route-9: the SRAM pin wires drawn after the first detailed route
    route: 0 of 97 SRAM pin wires kept whole by detailed routing
    route: 0 router violations
 
-The second detailed route started from 12,612 violations, against 328 when the trial on route-7 routed the same change in a session of its own (runs/wires-1.rst), and it ended with every one of the 97 nets exactly as route-6 had routed them, shape for shape. The antenna check after it found the same 145 nets as route-6 did after its only detailed route. The wires drawn into the database between two detailed routes of one session were lost. The likely cause is that the router keeps its own copy of the design from the session's first detailed route; this was not confirmed in the tool's source. The attempt therefore changed nothing on the pin nets and cost 2,876 s of routing (9,627 s against route-6's 6,751 s). The antenna rounds after it then diverged a little from route-6's (10 and 2 nets against 18 and 2, 622 diodes against 637), so the layout is not route-6's.
+The second detailed route started from 12,612 violations, against 328 when the trial on route-7 routed the same change in a session of its own (runs/wires-1.rst), and it ended with every one of the 97 nets exactly as route-6 had routed them, shape for shape. The antenna check after it found the same 145 nets as route-6 did after its only detailed route. The wires drawn into the database between two detailed routes of one session were lost. A check on route-7's ECO database confirmed that the session is the cause (runs/route-9_session.tcl, with 8b72dbe's flow/sram_wires.tcl in WIRES, four threads): a first detailed route of the unchanged database, then the same drawing and a second detailed route in the same session, kept 0 of the 97 wires, where the same drawing routed in a fresh session kept 61 (runs/wires-1.rst)::
+
+   session: first detailed route done
+   session: 0 of 97 SRAM pin wires kept by a second detailed route in the same session
+
+The router appears to keep its own copy of the design from a session's first detailed route. The tool's source was not read. The attempt therefore changed nothing on the pin nets and cost 2,876 s of routing (9,627 s against route-6's 6,751 s). The antenna rounds after it then diverged a little from route-6's (10 and 2 nets against 18 and 2, 622 diodes against 637), so the layout is not route-6's.
 
 The ECO and the final views then ran as in route-7, on a layout that differs from route-6's only in those diodes and the wires around them::
 
