@@ -187,3 +187,33 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - They carry at most about 1.06 fF and were at most 0.0391 ns on route-7, so the router's own route stands.
      - The sign-off electrical check.
+   * - 36
+     - The drawing runs at the top level of the ECO's session, and its array ``layer`` clashes with a variable of the window-edge check that follows it, so the stage stops with a Tcl error.
+     - high
+     - The drawing's arrays are named ``wire_layer`` and ``wire_via``. No other array or proc of the drawing shares a name with the ECO, the clock scripts or the set-up.
+     - The ECO stage itself, which stopped on the first run of route-11 and runs through since.
+   * - 37
+     - A net without a legal candidate keeps its old route, and the drawing of its neighbours does not see that route, so the two can overlap and the router has to part them.
+     - low
+     - The log names every net left undrawn. All 97 are drawn on route-6 and route-7.
+     - The router's violations after the ECO and the sign-off DRC.
+   * - 38
+     - The nets released for the drawing (27 on route-6 and route-7, among them three dont_touch nets from ``u_first`` to ``u_last`` and one net with 11 antenna diodes) are routed again after the ECO's repairs and are not timed again in the stage.
+     - medium
+     - None in the stage.
+     - The sign-off timing and electrical checks of the final layout.
+   * - 39
+     - The kept check does not compare the met3 patches, which the path iterator does not return, and a drawn net released at a window edge drops out of the count.
+     - low
+     - The ECO names each drawn net released at a window edge. With FIXED paths the router keeps every drawn wire.
+     - The ECO's log.
+   * - 40
+     - The met2 crossings of the second row run over the A and Y pins of first-row inverters (52 overlaps on route-7), so each such A pin loses two of about ten met2 columns and its input net is released to the router.
+     - low
+     - None. The router reconnects every released net.
+     - The router's violations, LVS and the sign-off electrical check.
+   * - 41
+     - The met2 range reaches the edge track for first-row nets too, and ties go by database order, so some first-row neighbours take the edge tracks first and the estimate of ``addr1[6]`` rises from 0.62 to 0.69 fF on four macros.
+     - low
+     - Not changed. The first row was at most 0.0391 ns in the trial with FIXED paths.
+     - The sign-off electrical check.

@@ -29,7 +29,7 @@ route: cts
 eco: route
 	@$(STAGE) eco --dir $(BUILD)/eco \
 	  --inputs $(BUILD)/route/ndec.odb $(SETUP) $(SDC) flow/eco.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
-	    $(KIT_VIEWS) \
+	    flow/sram_wires.tcl flow/sram_wires_kept.tcl $(KIT_VIEWS) \
 	  --settings $(COMMON_SETTINGS) --outputs $(BUILD)/eco/ndec.odb \
 	  -- env THREADS=$(BACKEND_THREADS) IN_DB=$(BUILD)/route/ndec.odb OUT_DB=$(BUILD)/eco/ndec.odb SDC=$(SDC) \
 	    ECO_DIR=$(BUILD)/eco REPORTS=$(BUILD)/eco $(BACKEND_OPENROAD) flow/eco.tcl

@@ -253,6 +253,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SRAM PIN WIRES
+# The met4 address and mask pins on the macros' top and bottom edges get
+# their wires drawn here, in a session of their own after the routing stage:
+# a second detailed route in the session of the first puts back the routes
+# it made before (runs/route-9.rst). The changed nets lose their wires
+# first, so that the drawing sees only the wires that stay, and the nets in
+# its way are released to the router with them.
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set ::sram_wires_mode routed
+source flow/sram_wires.tcl
+dict for {name value} $::released { dict set changed $name [$block findNet $name] }
+
 # WIRES AT ROUTER WINDOW EDGES
 # Detailed routing reads kept wires back in windows made of whole
 # global-routing cells. Where a window edge cuts a pin and the centre line of
@@ -269,7 +284,7 @@ proc edges_between {edges low high} {
   return $inside
 }
 
-if {[dict size $changed]} {
+if {[dict size $changed] || [dict size $::sram_wires]} {
   set grid [$block getGCellGrid]
   set grid_x [$grid getGridX]
   set grid_y [$grid getGridY]
@@ -332,21 +347,31 @@ if {[dict size $changed]} {
   puts "eco: $window_nets nets with a pin cut by a router window edge"
 }
 
-# Wires released
+# Wires released. A drawn wire cut by a window edge goes too, and is named.
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {[dict exists $::sram_wires $name]} {
+    dict unset ::sram_wires $name
+    puts "eco: SRAM pin wire of $name released at a router window edge"
+  }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion.rpt
 puts "eco: [dict size $changed] nets rerouted"
 
 # ROUTE
-if {[dict size $changed]} {
+if {[dict size $changed] || [dict size $::sram_wires]} {
   detailed_route -output_drc $::env(REPORTS)/drc.rpt -droute_end_iter 64 -verbose 1
   for {set round 0} {$round < 3 && [check_antennas -report_file $::env(REPORTS)/antennas.rpt]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     detailed_route -output_drc $::env(REPORTS)/drc.rpt -droute_end_iter 64 -verbose 1
   }
 }
+set kept_changed [sram_wires_kept]
+puts "eco: [expr {[dict size $::sram_wires] - [llength $kept_changed]}] of [dict size $::sram_wires] drawn SRAM pin wires kept as drawn by detailed routing"
+foreach name $kept_changed { puts "  changed by the router: $name" }
+set handle [open $eco/sram_wires.txt w]
+dict for {name drawn} $::sram_wires { puts $handle [list $name [expr {$name ni $kept_changed}] $drawn] }
+close $handle
 global_connect
 write_db $::env(OUT_DB)

@@ -40,7 +40,7 @@ set_output_delay {*}$sym_side -min 0.0 [get_ports sym_tready]
 # MESSAGE OUTPUT
 # Budgets of core_clk count from the register nearest its mean clock arrival at every
 # corner, as at_mean_arrival of the sign-off set-up chose it on this layout. Mean arrival:
-# 3.191 ns at ss_100C_1v60, 1.775 ns at tt_025C_1v80, 1.187 ns at ff_n40C_1v95. The register is at most 0.002 ns from it.
+# 3.192 ns at ss_100C_1v60, 1.775 ns at tt_025C_1v80, 1.187 ns at ff_n40C_1v95. The register is at most 0.002 ns from it.
 set core_side [list -clock core_clk -reference_pin [get_pins {u_has/u_engine/s1_slot[3]$_DFF_PN0_/CLK}]]
 set_output_delay {*}$core_side -max 5.6 [get_ports {msg_tdata[*] msg_tlast msg_tvalid}]
 set_output_delay {*}$core_side -min 0.0 [get_ports {msg_tdata[*] msg_tlast msg_tvalid}]
