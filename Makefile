@@ -149,5 +149,6 @@ test:
 pictures: final
 	python3 scripts/layout_pictures.py overview $(BUILD)/final/ndec.odb runs/layout.png --work $(BUILD)/pictures
 	python3 scripts/layout_pictures.py clock $(BUILD)/final/ndec.odb runs/clock.png --work $(BUILD)/pictures
+	python3 scripts/layout_pictures.py pins $(BUILD)/final/ndec.gds runs/sram_pins.png --work $(BUILD)/pictures --window 980 56 1000 70
 	python3 scripts/layout_pictures.py congestion $(BUILD)/route/ndec.odb.global runs/congestion.png \
 	  --work $(BUILD)/pictures

@@ -1,7 +1,7 @@
 NDEC integration notes
 ======================
 
-NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-7 come from the database of release 1.2 (runs/route-7.rst, runs/signoff-7.rst). Its floorplan, clock tree and pin drivers differ from the earlier layouts: the macro halos are notched before the SRAM pin fields, and every clock gate is cloned at its register clusters. Figures marked with an earlier run describe that run's layout and have not been measured again on route-7: route-4 (runs/route-4.rst, runs/signoff-4.rst, rebuilt unchanged by release 1.1 as route-5), route-3 (runs/route-3.rst, runs/signoff-3.rst), route-2 (runs/route-2.rst, runs/signoff-2.rst) and route-1 (runs/route-1.rst, runs/views-1.rst). The pin positions and the port budgets are set by the flow's settings and constraints, not by the layout, and are the same on every run. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
+NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-7 come from the database of release 1.2 (runs/route-7.rst, runs/signoff-7.rst). Its floorplan, clock tree and pin drivers differ from the earlier layouts: the macro halos are notched before the SRAM pin fields, and every clock gate is cloned at its register clusters. Figures marked route-11 come from the layout whose ECO stage also draws the 97 met4 wires of the SRAM address and mask pins, with placement, clock tree and routing otherwise as on route-7 (runs/views-4.rst). Figures marked with an earlier run describe that run's layout and have not been measured again on route-7: route-4 (runs/route-4.rst, runs/signoff-4.rst, rebuilt unchanged by release 1.1 as route-5), route-3 (runs/route-3.rst, runs/signoff-3.rst), route-2 (runs/route-2.rst, runs/signoff-2.rst) and route-1 (runs/route-1.rst, runs/views-1.rst). The pin positions and the port budgets are set by the flow's settings and constraints, not by the layout, and are the same on every run. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
 
 Hand-off views
 --------------
@@ -211,11 +211,11 @@ Inputs are timed with a sky130_fd_sc_hd__buf_2 driver and outputs with a 20 fF l
 Liberty model
 -------------
 
-The model gives each port its clock, setup and hold at the inputs, clock-to-output tables over the load at the outputs, the pin capacitance, and the minimum and maximum insertion delay of each clock. It is written from the functional SDC without its driving cell, in one session for each corner, so that each file holds its own corner's delays. Each clock pin keeps the slew that the buf_2 driver gives it at that corner (0.338 ns rising at ss on core_clk on route-7), but not the driver's delay. It contains no OCV derate and no clock uncertainty. The top applies its own. The model's area is the block's outline, 2,970.68 x 1,865.92 um (5,543,051.2 um2), read from the database's die area.
+The model gives each port its clock, setup and hold at the inputs, clock-to-output tables over the load at the outputs, the pin capacitance, and the minimum and maximum insertion delay of each clock. It is written from the functional SDC without its driving cell, in one session for each corner, so that each file holds its own corner's delays. Each clock pin keeps the slew that the buf_2 driver gives it at that corner (0.338 ns rising at ss on core_clk on route-11), but not the driver's delay. It contains no OCV derate and no clock uncertainty. The top applies its own. The model's area is the block's outline, 2,970.68 x 1,865.92 um (5,543,051.2 um2), read from the database's die area.
 
-We placed the block in a scratch top with the kit's technology LEF, timed every boundary port with the model, and compared it with flat timing of the routed block under the same constraints and with the same buf_2 slew at the clock pins (runs/views-3.rst on route-7, after runs/views-1.rst and runs/views-2.rst on earlier layouts). With the top's 5% derates applied to the model, clock-to-output at all 85 timed outputs agreed with flat timing within 1 ps at ss and ff. The setup and hold arcs of the inputs are timing checks, which the top's cell-delay derate does not scale. They lack the 5% derate of the path inside the block, and over all 114 timed inputs of route-7 they read up to 0.595 ns (setup) and 0.296 ns (hold) optimistic at ss, and 0.188 ns and 0.102 ns at ff, the most at ``ctl_araddr[3]``. Without derates on either side the model agreed with flat timing within 1 ps, so the missing derate is the whole error. Until the model carries it, the top must keep that margin on NDEC's inputs, or time them flat with the block's netlist and SPEF. The margin belongs to the layout, and runs/views-3_input_margin.tcl measures it again on a newer one.
+We placed the block in a scratch top with the kit's technology LEF, timed every boundary port with the model, and compared it with flat timing of the routed block under the same constraints and with the same buf_2 slew at the clock pins (runs/views-4.rst on route-11, after runs/views-3.rst on route-7 and runs/views-1.rst and runs/views-2.rst on earlier layouts). With the top's 5% derates applied to the model, clock-to-output at all 85 timed outputs agreed with flat timing within 1 ps at ss and ff. The setup and hold arcs of the inputs are timing checks, which the top's cell-delay derate does not scale. They lack the 5% derate of the path inside the block, and over all 114 timed inputs of route-11 they read up to 0.596 ns (setup) and 0.297 ns (hold) optimistic at ss, and 0.188 ns and 0.102 ns at ff, the most at ``ctl_araddr[3]``. Without derates on either side the model agreed with flat timing within 1 ps, so the missing derate is the whole error. Until the model carries it, the top must keep that margin on NDEC's inputs, or time them flat with the block's netlist and SPEF. The margin belongs to the layout, and runs/views-3_input_margin.tcl measures it again on a newer one.
 
-The reset pins are bounded in the block's SDC by a maximum delay that ignores clock latency. The model turns that bound into setup arcs with the synchronizer clock's insertion delay already taken off, so they read up to 2.881 ns optimistic at ss on route-7 (``ctl_rst_n``: 14.587 ns of slack in the model against 11.706 ns flat, runs/views-3.rst). The flat slack is at least 9.641 ns on every reset pin (``sym_rst_n`` at ss).
+The reset pins are bounded in the block's SDC by a maximum delay that ignores clock latency. The model turns that bound into setup arcs with the synchronizer clock's insertion delay already taken off, so they read up to 2.881 ns optimistic at ss on route-11 (``ctl_rst_n``: 14.587 ns of slack in the model against 11.706 ns flat, runs/views-4.rst). The flat slack is at least 9.641 ns on every reset pin (``sym_rst_n`` at ss).
 
 A register in the top that launches into NDEC must be clocked at about NDEC's insertion delay. With the top's clock arriving at the NDEC pin at the same time as at its own register, hold at NDEC's inputs fails by about the insertion delay minus the path inside (up to 2.4 ns at ss in the trial, flat and model alike).
 
@@ -266,6 +266,6 @@ Not checked, and estimates
 - SRAM read timing inside the block rests on typical-only Liberty with a 10% derate. Those slacks, and the insertion delays to the macros' clock pins, are estimates.
 - The abstract was read into OpenROAD in the scratch top, and all 213 pins were routed to from outside with no router violation. A GDS of a top with the block merged has not been checked by DRC or LVS.
 - The Liberty model's input checks carry no OCV derate (see "Liberty model"), and there is no model of shift mode.
-- The reset pins' arcs in the Liberty model read up to 3.4 ns optimistic, and the model was tried at ss and ff only (runs/views-2.rst).
-- The scratch-top comparisons of runs/views-1.rst and runs/views-2.rst used models with an ideal edge at the clock pins. runs/views-3.rst compared the models with the pin slew, release 1.2's, at ss and ff, but not at tt.
+- The reset pins' arcs in the Liberty model read up to 2.881 ns optimistic, and the model was tried at ss and ff only (runs/views-4.rst).
+- The scratch-top comparisons of runs/views-1.rst and runs/views-2.rst used models with an ideal edge at the clock pins. runs/views-3.rst compared the models with the pin slew, release 1.2's, at ss and ff, but not at tt, and runs/views-4.rst did the same for route-11's.
 - The delivered SDC takes one reference register for each clock at all three corners, while the block's sign-off chooses one in each corner's session. Both lie near the same mean, and the comment in the SDC gives how far the delivered one is from it. Timing with the delivered SDC was not compared with the sign-off's.

@@ -250,9 +250,17 @@ The row grid decides how close the first row comes: 0.62 um below the south-row 
 
 A fifth attempt, built in route-9 from 8b72dbe (its flow change is kept in runs/route-9.diff), drew the 97 met4 pin nets on the macros' top and bottom edges in the routing stage (flow/sram_wires.tcl there), in the router's own form: a contact on the Y li1 at the met2 track nearest the pin's column, met2 to a met3 track within 1.4 um, met3 to the pin's column, lengthened to the layer's minimum area where it is short, and met4 straight into the pin. Widths, spacings, areas, tracks and via pads came from the technology, and a wire was drawn only where it kept its spacing to the power grid, the macros' pins and obstructions and the wires drawn before it. Drawn before global routing, the wires stopped the detailed router (runs/route-8.rst), so 8b72dbe drew them after the stage's first detailed route, released the 27 to 32 nets in their way and any net that met its own pin on a router window edge, and routed those again. On route-7's layout the drawn nets carried 0.78 fF on average in the first row and 1.27 fF in the second (runs/wires-1.rst), so a first-row inverter has margin and a second-row one sits at the budget's edge.
 
-The wires added metal only, on the kit's via definitions and the routing tracks, outside every macro outline except for the met4 that enters a pin, as the router's own wires do, so the router's check and the sign-off DRC judge them like any routed net. No cell, well or tap was added.
+The wires added metal only, on the kit's via definitions and the routing tracks, outside every macro outline except for the met4 that enters a pin, as the router's own wires do, so the router's check and the sign-off DRC judge them like any routed net. The met2 crossings pass over first-row inverters, whose own metal stops at met1. No cell, well or tap was added.
 
-In the flow this attempt did not take. The second detailed route, in the same session as the first, put all 97 nets back exactly as the first had routed them (route-9: 0 of 97 kept, every one identical to route-6's), and route-9's pins came out as route-7's within 0.01 ps, 14 over at up to 0.0415 ns. The trials had read the routed database in a session of their own, where the router kept 60 or 61 of the wires and left 3 pins over, and 1 with the patches of runs/wires-2.diff, at up to 0.0402 ns. A met2 crossing of the first row for the second-row inverters left 7, at up to 0.0411 ns (runs/wires-1.rst, runs/wires-2.rst). The step is therefore not in the flow, which stays at release 1.2's. The next step is to draw the wires in a session of their own after the routing stage, with the patches and checks of runs/wires-2.diff, and to give the second-row inverters of the tight addr1 fields a route under 1.3 fF, which neither the straight met4 nor the met2 crossing of the first row reached.
+In the routing stage this attempt did not take. The second detailed route, in the same session as the first, put all 97 nets back exactly as the first had routed them (route-9: 0 of 97 kept, every one identical to route-6's), and route-9's pins came out as route-7's within 0.01 ps, 14 over at up to 0.0415 ns. In a session of their own, on route-7's routed database, the router kept 60 or 61 of the wires and left 3 pins over, and 1 with the patches of runs/wires-2.diff, at up to 0.0402 ns (runs/wires-1.rst, runs/wires-2.rst).
+
+Since release 1.3 the ECO stage draws the wires, in its own session, after the clock ECO and the repairs and before its detailed route (flow/sram_wires.tcl, runs/wires-3.rst):
+
+- The paths are FIXED, so that the router keeps every drawn wire and routes the other nets around them. Drawn as ROUTED, 35 to 37 of the 97 were taken apart and routed again.
+- The first row is drawn first, so that it keeps the contacts under its pins.
+- A second-row inverter may run met2 from its contact across the first row to the last met3 track before the macro's edge, where a short piece of met4 enters the pin. This couples less than 3 to 5 um of met4 beside the neighbouring pins. With the second row drawn first, such crossings had taken the first row's contacts and left 7 pins over.
+
+In route-11 the router kept all 97 wires and every pin passed: the first row carries 0.71 fF on average and the second 1.16 fF, and the worst pin is ``u_ldpc/u_chk1/u_macro/addr1[7]`` at 0.03986 ns with 1.43 fF (runs/route-11.rst). That inverter's only Y finger near its pin lies on the met2 column of the first-row contact of ``addr1[6]``, so it cannot cross and reaches its pin over 3.4 um of met4. Its margin of 0.14 ps is the thinnest of the block's electrical figures.
 
 The sign-off DRC treats the macros as black boxes, so it cannot check a cell this close to one. The distance is legal for these reasons:
 

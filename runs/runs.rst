@@ -426,3 +426,33 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - ci-10.rst
+   * - wires-3
+     - ea3bec3's drawing, FIXED and ROUTED, on route-7's ECO database
+     - trial: FIXED paths, first row first, met2 crossing
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - wires-3.rst
+   * - route-11, signoff-11
+     - ea3bec3 on route-6's stages up to routing
+     - sign-off, SIGNOFF PASS; ECO draws the SRAM pin wires
+     - +0.280 (extracted ss)
+     - 0
+     - +0.007 (extracted ff)
+     - 0
+     - 0
+     - 0.633
+     - route-11.rst, signoff-11.rst
+   * - views-4
+     - route-11's views of ea3bec3
+     - scratch top at ss and ff
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-4.rst

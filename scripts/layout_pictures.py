@@ -21,27 +21,17 @@ TRUNK_PREFIX = "core_clk_"
 
 # DATABASE
 parser = argparse.ArgumentParser()
-parser.add_argument("kind", choices=["overview", "clock", "congestion"])
+parser.add_argument("kind", choices=["overview", "clock", "congestion", "pins"])
 parser.add_argument("db")
 parser.add_argument("out")
 parser.add_argument("--work", required=True)
 parser.add_argument("--clock", default="core_clk")
 parser.add_argument("--width", type=int, default=0)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--window", type=float, nargs=4, default=[980, 56, 1000, 70], metavar=("X1", "Y1", "X2", "Y2"))
 arguments = parser.parse_args()
 
 os.makedirs(arguments.work, exist_ok=True)
-data_path = os.path.join(arguments.work, arguments.kind + ".txt")
-routing = "1" if arguments.kind == "congestion" else "0"
-environment = dict(os.environ, DB=arguments.db, DATA=data_path, CLOCK=arguments.clock, ROUTING=routing)
-command = ["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit"]
-script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_pictures.tcl")
-log_path = os.path.join(arguments.work, arguments.kind + ".log")
-with open(log_path, "w") as log:
-    status = subprocess.call(command + [script], env=environment, stdout=log, stderr=subprocess.STDOUT)
-if status != 0:
-    sys.exit(f"pictures: openroad failed on {arguments.db}, see {log_path}")
-
 die = None
 macros = {}
 bin_size = 0.0
@@ -51,32 +41,48 @@ cells = {}
 sinks = []
 edges = []
 gcells = []
-with open(data_path) as data:
-    for line in data:
-        fields = line.split()
-        if fields[0] == "die":
-            die = pya.DBox(*map(float, fields[1:5]))
-        elif fields[0] == "macro":
-            macros[fields[1]] = pya.DBox(*map(float, fields[2:6]))
-        elif fields[0] == "bin":
-            bin_size = float(fields[1])
-        elif fields[0] == "density":
-            density.append((int(fields[1]), int(fields[2]), float(fields[3])))
-        elif fields[0] == "port":
-            port = pya.DPoint(float(fields[2]), float(fields[3]))
-        elif fields[0] in ("cell", "sink"):
-            driver, name = fields[1], fields[2]
-            location = pya.DPoint(float(fields[3]), float(fields[4]))
-            if fields[0] == "cell":
-                cells[name] = location
-            else:
-                sinks.append(location)
-            edges.append((driver, name, location))
-        elif fields[0] == "gcell":
-            gcells.append((pya.DBox(*map(float, fields[1:5])), float(fields[5]), fields[6] == "1"))
-if die is None or port is None or len(macros) != len(SHORT_NAMES):
-    sys.exit(f"pictures: {data_path} lacks the die, the clock port or some of the ten macros")
-cells["port:" + arguments.clock] = port
+if arguments.kind != "pins":
+    data_path = os.path.join(arguments.work, arguments.kind + ".txt")
+    routing = "1" if arguments.kind == "congestion" else "0"
+    environment = dict(os.environ, DB=arguments.db, DATA=data_path, CLOCK=arguments.clock, ROUTING=routing)
+    command = ["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit"]
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_pictures.tcl")
+    log_path = os.path.join(arguments.work, arguments.kind + ".log")
+    with open(log_path, "w") as log:
+        status = subprocess.call(command + [script], env=environment, stdout=log, stderr=subprocess.STDOUT)
+    if status != 0:
+        sys.exit(f"pictures: openroad failed on {arguments.db}, see {log_path}")
+
+    with open(data_path) as data:
+        for line in data:
+            fields = line.split()
+            if fields[0] == "die":
+                die = pya.DBox(*map(float, fields[1:5]))
+            elif fields[0] == "macro":
+                macros[fields[1]] = pya.DBox(*map(float, fields[2:6]))
+            elif fields[0] == "bin":
+                bin_size = float(fields[1])
+            elif fields[0] == "density":
+                density.append((int(fields[1]), int(fields[2]), float(fields[3])))
+            elif fields[0] == "port":
+                port = pya.DPoint(float(fields[2]), float(fields[3]))
+            elif fields[0] in ("cell", "sink"):
+                driver, name = fields[1], fields[2]
+                location = pya.DPoint(float(fields[3]), float(fields[4]))
+                if fields[0] == "cell":
+                    cells[name] = location
+                else:
+                    sinks.append(location)
+                edges.append((driver, name, location))
+            elif fields[0] == "gcell":
+                gcells.append((pya.DBox(*map(float, fields[1:5])), float(fields[5]), fields[6] == "1"))
+    if die is None or port is None or len(macros) != len(SHORT_NAMES):
+        sys.exit(f"pictures: {data_path} lacks the die, the clock port or some of the ten macros")
+    cells["port:" + arguments.clock] = port
+else:
+    # The close-up window stands in for the die, so the legend and the margin
+    # are placed against the window.
+    die = pya.DBox(*arguments.window)
 
 # DRAWING
 layout = pya.Layout()
@@ -95,9 +101,11 @@ def line(shapes, start, end, width):
     shapes.insert(pya.DPath([start, end], width))
 
 
-def text(shapes, string, centre, height):
+def text(shapes, string, centre, height, vertical=False):
     generator = pya.TextGenerator.default_generator()
     region = generator.text(string, layout.dbu, height / 0.7)
+    if vertical:
+        region.transform(pya.Trans.R90)
     box = region.bbox()
     offset = pya.Vector(round(centre.x / layout.dbu) - box.center().x, round(centre.y / layout.dbu) - box.center().y)
     shapes.insert(region.moved(offset))
@@ -244,7 +252,7 @@ elif arguments.kind == "clock":
     render(pya.DBox(die.left - margin, die.bottom - margin, right, die.top + margin), arguments.width or 1600)
 
 # GLOBAL ROUTING USAGE
-else:
+elif arguments.kind == "congestion":
     # Usage in the database includes the tracks taken by blockages and layer
     # adjustments, so a gcell without signal routes reads about 50%.
     bounds = [40, 60, 70, 80, 90]
@@ -263,3 +271,65 @@ else:
     overflowing = sum(overflow for _, _, overflow in gcells)
     print(f"pictures: {len(gcells)} gcells, {overflowing} with a layer over capacity")
     render(pya.DBox(die.left - margin, die.bottom - margin, right, die.top + margin), arguments.width or 1600)
+
+# SRAM PIN FIELD
+else:
+    chip_layout = pya.Layout()
+    chip_layout.read(arguments.db)
+    chip = chip_layout.top_cell()
+    scale = pya.ICplxTrans(chip_layout.dbu / layout.dbu)
+    window = pya.Box.from_dbox(die.transformed(pya.DCplxTrans(1 / chip_layout.dbu)))
+
+    def shapes_in_window(number, datatype, depth=0):
+        index = chip_layout.find_layer(number, datatype)
+        if index is None:
+            return pya.Region()
+        shapes = chip.begin_shapes_rec_touching(index, window)
+        shapes.min_depth = depth
+        return (pya.Region(shapes) & pya.Region(window)).transformed(scale)
+
+    # Boundaries are taken from the child cells only, because the top cell's
+    # own 235/4 shape is the die. The macro is filled so that its edge reads
+    # against the standard cells.
+    layer("#f4ecd8", "#8a6d3b", 2).insert(shapes_in_window(235, 4, 1))
+    layer("#ffffff", "#6e6e6e", 1, 1).insert(shapes_in_window(236, 0, 1))
+    drawn_layers = [
+        ("li1", 67, 20, "#c9b3de", 5), ("mcon", 67, 44, "#5b3a80", 0),
+        ("met1", 68, 20, "#4f7bd9", 9), ("via", 68, 44, "#1b2f80", 0),
+        ("met2", 69, 20, "#d6336c", 4), ("via2", 69, 44, "#7a1033", 0),
+        ("met3", 70, 20, "#2f9e44", 8), ("via3", 70, 44, "#0b4d1c", 0),
+        ("met4", 71, 20, "#f08c00", 13),
+    ]
+    entries = []
+    for name, number, datatype, fill, dither in drawn_layers:
+        shapes = shapes_in_window(number, datatype)
+        layer(fill, fill, 1, dither).insert(shapes)
+        entries.append((fill, f"{name} {number}/{datatype}"))
+        print(f"pictures: {name} {shapes.count()} shapes in the window")
+
+    # Pin names come from the macro's met4 labels, and each cell is named by
+    # its master, because the GDS keeps no instance names.
+    labels = layer("#1a1a1a")
+    pin_height = 0.4
+    label_index = chip_layout.find_layer(71, 5)
+    iterator = chip.begin_shapes_rec_touching(label_index, window)
+    while not iterator.at_end():
+        shape = iterator.shape()
+        if shape.is_text():
+            position = iterator.dtrans() * pya.DPoint(shape.dtext.x, shape.dtext.y)
+            if die.contains(position):
+                label = shape.text_string
+                length = len(label) * 0.83 * pin_height
+                text(labels, label, pya.DPoint(position.x, position.y + 0.7 + length / 2), pin_height, True)
+        iterator.next()
+    for instance in chip.each_overlapping_inst(window):
+        master = chip_layout.cell(instance.cell_index).name
+        box = instance.dbbox_per_layer(chip_layout.find_layer(236, 0))
+        if master.startswith("sky130_fd_sc_hd__") and box.inside(die) \
+                and not any(word in master for word in ("fill", "tapvpwrvgnd", "decap")):
+            label = master.replace("sky130_fd_sc_hd__", "")
+            text(labels, label, pya.DPoint(box.center().x, box.bottom + 0.45), 0.35)
+
+    entries += [("#f4ecd8", "macro 235/4"), ("#ffffff", "cell 236/0")]
+    right = legend(entries, f"x {die.left:g} to {die.right:g}, y {die.bottom:g} to {die.top:g} um")
+    render(pya.DBox(die.left - margin, die.bottom - margin, right, die.top + margin), arguments.width or 1400)
