@@ -456,3 +456,23 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - views-4.rst
+   * - route-12
+     - ea3bec3 on route-6's stages up to routing, clean clone
+     - hand-off views; equal to route-11 stage for stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - route-12.rst
+   * - ci-11
+     - 12f5a07
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ci-11.rst

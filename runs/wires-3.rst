@@ -76,6 +76,6 @@ Removing one drawn wire after routing made the kept check count one changed net,
 Review
 ------
 
-The change to the ECO stage and the crossing were read once, after these trials had started and before the flow ran them. The findings are in doc/design_review.rst, rows 36 to 41. The serious one: the drawing's array ``layer`` clashed with a variable of the ECO's window-edge check in the same session, and the ECO stopped with a Tcl error (its first run in route-11). The arrays were renamed.
+The change to the ECO stage and the crossing were read once, while these trials ran. The report came ten minutes after route-11's ECO had started, so it did not precede the first run. The findings are in doc/design_review.rst, rows 36 to 41. The serious one, that the drawing's array ``layer`` clashed with a variable of the ECO's window-edge check in the same session, had already stopped the first run of the stage with a Tcl error, and the arrays had been renamed before route-11's ECO started.
 
 Not checked in the trials: the sign-off DRC and LVS of the drawn wires (only the router's own check), and the timing of the 27 nets released for the router, which is left to the sign-off of the layout that the flow builds.

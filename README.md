@@ -8,7 +8,7 @@ The layout of ea3bec3 is **signed off**: `make signoff` on route-11 ended SIGNOF
 
 The SRAM address and mask pins, the one item that release 1.2 left open, now pass: the worst is 0.03986 ns against 0.04 ns in both modes (route-7: 14 pins over, worst 0.0415 ns). The ECO stage draws the 97 met4 pin wires on the macros' top and bottom edges in its own session, as FIXED paths that the router keeps, first row first, and lets a second-row inverter cross the first row on met2 (doc/plan.rst, "SRAM pin drivers"; runs/wires-3.rst, runs/route-11.rst). The worst pin keeps 0.14 ps of margin, which makes it the block's thinnest figure. runs/sram_pins.png shows one such field. Drawn in the routing stage the wires had been lost (route-8, route-9), because a second detailed route in the same session put its first routes back.
 
-The margins that route-7 left thin did not move: hold +0.007 ns at ff, core_clk latency 3.422 ns against 3.5 ns and skew 0.498 ns against 0.6 ns. The Liberty model's input margins were measured again on route-11's views (runs/views-4.rst, doc/integration.rst): 0.596 and 0.297 ns at ss, 0.188 and 0.102 ns at ff. The flow repeats byte for byte from synthesis through routing (route-10), and a second build of route-11's ECO from route-6's routed stage was compared with it (runs/route-11.rst).
+The margins that route-7 left thin did not move: hold +0.007 ns at ff, core_clk latency 3.422 ns against 3.5 ns and skew 0.498 ns against 0.6 ns. The Liberty model's input margins were measured again on route-11's views (runs/views-4.rst, doc/integration.rst): 0.596 and 0.297 ns at ss, 0.188 and 0.102 ns at ff. The flow repeats: route-10 rebuilt every stage from synthesis through routing byte for byte, and route-12 rebuilt route-11's ECO, final views and hand-off views from route-6's routed stage with the same databases, netlist, DEF and six views, and GDS and SPEF equal apart from their dates (runs/route-12.rst). One uninterrupted run from synthesis has still to be made.
 
 The RTL is frozen at b770820 (doc/plan.rst, "RTL freeze"). Sign-off timing is flat: the block is one level, and every path is timed on the whole extracted layout.
 
@@ -60,7 +60,7 @@ These figures took two commands. route-6's `make signoff` ran 13,596 s (3 h 47 m
 | `make check-faults check-own-faults` | Shows each of the project's own checks failing on a planted fault. |
 | `python3 model/selftest.py` | Self-test of the reference model. |
 
-Each stage reruns only when the content of its inputs changes; the thread count is part of a stage's command, and make uses eight. `make test` took 1,172 s (20 min) from a clean clone of 8d324bb with an empty HOME, beside other runs on the same cores (runs/ci-10.rst), and 744 s on f6b9585 (runs/ci-9.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
+Each stage reruns only when the content of its inputs changes; the thread count is part of a stage's command, and make uses eight. `make test` took 1,110 s (19 min) from a clean clone of 12f5a07 with an empty HOME, beside other runs on the same cores (runs/ci-11.rst), and 744 s on f6b9585 (runs/ci-9.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
 
 The project's own checks stand beside the sign-off command for what it does not measure: the scan shift through every chain (scripts/scan_shift), the four-state reset simulation in Icarus (scripts/xprop_check), clock latency, skew and tree slew at every corner and mode (scripts/check_clock), the share of hold buffers (scripts/check_hold_share.tcl), the starting utilization (scripts/check_floorplan.tcl), the excluded cells in every netlist (scripts/check_cells) and the floorplan, pin and chain targets (scripts/check_targets.tcl). Each is seen to fail on a planted input in `make check-faults check-own-faults`.
 
