@@ -12,6 +12,9 @@ ci-11: CI on the SRAM pin wires in the ECO
    * - 12f5a07
      - ea3bec3's ECO with the drawn SRAM pin wires, the records of route-11, signoff-11 and views-4, the pin-field picture
      - passed in 1,110 s, beside a second ECO build and a sign-off run on the same cores
+   * - 5a5371c
+     - the records of route-12 and ci-11
+     - passed in 1,202 s, beside a sign-off run on the same cores
 
 ::
 

@@ -82,6 +82,14 @@ Margins that route-7 left thin
 
 None of the three moved. The SRAM pin slew is now the thinnest, at 0.14 ps inside its limit.
 
-This is not release 1.3. route-11's layout came from two commands on stages kept from route-6, and the release run of 1.3 is one ``make signoff`` from synthesis with an empty build folder. ``signoff run --release`` was therefore not taken as a release here.
+Release bars
+------------
+
+``signoff run signoff/ndec.toml --release -j 7`` then ran on the same build with its own output folder, from the checkout of 12f5a07, whose sign-off inputs differ from ea3bec3 only in runs/signoff.csv as signoff-11 recorded it. It took 4,828 s beside other runs::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ndec: 31 passed; not applicable: frozen, levels, faults
+
+This is not release 1.3. route-11's layout came from two commands on stages kept from route-6, and the release run of 1.3 is one ``make signoff`` from synthesis with an empty build folder, followed by the release bars on its own result. The run above only shows that route-11's layout meets those bars.
 
 Not checked: metal density, the SRAMs' insides (the kit's black boxes), IR drop with real bump positions, and the cells in the notches against the macros' own layout, which the black-box DRC cannot see.

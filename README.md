@@ -4,7 +4,7 @@ NDEC is the navigation-message decoder of a GNSS receiver SoC. It deinterleaves 
 
 ![NDEC: the ten SRAM macros, the placed cells shaded by density, and the core_clk trunk in red (route-11)](runs/layout.png)
 
-The layout of ea3bec3 is **signed off**: `make signoff` on route-11 ended SIGNOFF PASS with 30 checks passed and nothing pending (signoff-11), and every own check passes. It is not yet a release. route-11 came from two commands on stages kept from route-6 by their content hashes, and release 1.3 is cut only by one `make signoff` from synthesis with an empty build folder in a clean clone, followed by `signoff run signoff/ndec.toml --release`. That run takes about 4.5 hours and has not been made. Release 1.2 (3e0c9e4, views from route-7) stays the latest release, delivered not signed off.
+The layout of ea3bec3 is **signed off**: `make signoff` on route-11 ended SIGNOFF PASS with 30 checks passed and nothing pending (signoff-11), and every own check passes. It is not yet a release. route-11 came from two commands on stages kept from route-6 by their content hashes, and release 1.3 is cut only by one `make signoff` from synthesis with an empty build folder in a clean clone, followed by `signoff run signoff/ndec.toml --release`. That run takes about 4.5 hours and has not been made. The release bars were tried on route-11's build and passed too (SIGNOFF PASS, 31 passed, runs/signoff-11.rst), but that is not the release. Release 1.2 (3e0c9e4, views from route-7) stays the latest release, delivered not signed off.
 
 The SRAM address and mask pins, the one item that release 1.2 left open, now pass: the worst is 0.03986 ns against 0.04 ns in both modes (route-7: 14 pins over, worst 0.0415 ns). The ECO stage draws the 97 met4 pin wires on the macros' top and bottom edges in its own session, as FIXED paths that the router keeps, first row first, and lets a second-row inverter cross the first row on met2 (doc/plan.rst, "SRAM pin drivers"; runs/wires-3.rst, runs/route-11.rst). The worst pin keeps 0.14 ps of margin, which makes it the block's thinnest figure. runs/sram_pins.png shows one such field. Drawn in the routing stage the wires had been lost (route-8, route-9), because a second detailed route in the same session put its first routes back.
 
