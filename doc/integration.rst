@@ -213,7 +213,7 @@ Liberty model
 
 The model gives each port its clock, setup and hold at the inputs, clock-to-output tables over the load at the outputs, the pin capacitance, and the minimum and maximum insertion delay of each clock. It is written from the functional SDC without its driving cell, in one session for each corner, so that each file holds its own corner's delays. Each clock pin keeps the slew that the buf_2 driver gives it at that corner (0.338 ns rising at ss on core_clk on route-11), but not the driver's delay. It contains no OCV derate and no clock uncertainty. The top applies its own. The model's area is the block's outline, 2,970.68 x 1,865.92 um (5,543,051.2 um2), read from the database's die area.
 
-We placed the block in a scratch top with the kit's technology LEF, timed every boundary port with the model, and compared it with flat timing of the routed block under the same constraints and with the same buf_2 slew at the clock pins (runs/views-4.rst on route-11, after runs/views-3.rst on route-7 and runs/views-1.rst and runs/views-2.rst on earlier layouts). With the top's 5% derates applied to the model, clock-to-output at all 85 timed outputs agreed with flat timing within 1 ps at ss and ff. The setup and hold arcs of the inputs are timing checks, which the top's cell-delay derate does not scale. They lack the 5% derate of the path inside the block, and over all 114 timed inputs of route-11 they read up to 0.596 ns (setup) and 0.297 ns (hold) optimistic at ss, and 0.188 ns and 0.102 ns at ff, the most at ``ctl_araddr[3]``. Without derates on either side the model agreed with flat timing within 1 ps, so the missing derate is the whole error. Until the model carries it, the top must keep that margin on NDEC's inputs, or time them flat with the block's netlist and SPEF. The margin belongs to the layout, and runs/views-3_input_margin.tcl measures it again on a newer one.
+We placed the block in a scratch top with the kit's technology LEF, timed every boundary port with the model, and compared it with flat timing of the routed block under the same constraints and with the same buf_2 slew at the clock pins (runs/views-4.rst at ss and ff and runs/views-5.rst at tt, both on route-11, after runs/views-3.rst on route-7 and runs/views-1.rst and runs/views-2.rst on earlier layouts). With the top's 5% derates applied to the model, clock-to-output at all 85 timed outputs agreed with flat timing within 1 ps at ss, tt and ff. The setup and hold arcs of the inputs are timing checks, which the top's cell-delay derate does not scale. They lack the 5% derate of the path inside the block, and over all 114 timed inputs of route-11 they read up to 0.596 ns (setup) and 0.297 ns (hold) optimistic at ss, 0.310 ns and 0.158 ns at tt, and 0.188 ns and 0.102 ns at ff, the most at ``ctl_araddr[3]``. Without derates on either side the model agreed with flat timing within 1 ps, so the missing derate is the whole error. Until the model carries it, the top must keep that margin on NDEC's inputs, or time them flat with the block's netlist and SPEF. The margin belongs to the layout, and runs/views-3_input_margin.tcl measures it again on a newer one.
 
 The reset pins are bounded in the block's SDC by a maximum delay that ignores clock latency. The model turns that bound into setup arcs with the synchronizer clock's insertion delay already taken off, so they read up to 2.881 ns optimistic at ss on route-11 (``ctl_rst_n``: 14.587 ns of slack in the model against 11.706 ns flat, runs/views-4.rst). The flat slack is at least 9.641 ns on every reset pin (``sym_rst_n`` at ss).
 

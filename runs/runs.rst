@@ -476,3 +476,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - ci-11.rst
+   * - views-5
+     - route-11's views of ea3bec3
+     - scratch top at tt
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-5.rst

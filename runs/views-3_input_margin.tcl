@@ -1,6 +1,8 @@
 set out $::env(OUT_DIR)
 file mkdir $out
+# The corners: CORNERS in the environment, or the two that the notes quote.
 set corners {ss_100C_1v60 ff_n40C_1v95}
+if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }
 set here [file dirname [file normalize [info script]]]
 
 # SESSIONS
