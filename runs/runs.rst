@@ -486,3 +486,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - views-5.rst
+   * - views-6
+     - route-11's final database, flow/views.tcl of cf8cf5b with a shift mode
+     - shift-mode models at ss and ff, scratch top (trial)
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-6.rst

@@ -4,6 +4,9 @@ file mkdir $out
 set corners {ss_100C_1v60 ff_n40C_1v95}
 if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }
 set here [file dirname [file normalize [info script]]]
+# The mode: MODE in the environment, or the functional one.
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 
 # SESSIONS
 # Flat timing of the routed block and the model in the scratch top, each with
@@ -11,7 +14,7 @@ set here [file dirname [file normalize [info script]]]
 foreach corner $corners {
   foreach side {flat model} {
     set start [clock seconds]
-    exec env SIDE=$side CORNER=$corner DERATE=1 OUT_DIR=$out SDC=$here/../constraints/ndec_func.sdc \
+    exec env SIDE=$side MODE=$mode CORNER=$corner DERATE=1 OUT_DIR=$out SDC=$here/../constraints/ndec_$mode.sdc \
       openroad -no_init -no_splash -threads 3 -exit $here/views-3_scratch_top.tcl >& $out/${side}_$corner.log
     puts "margin: $side at $corner took [expr {[clock seconds] - $start}] s"
   }

@@ -29,7 +29,10 @@ if {$side in {model route}} {
   read_lef $kit/techlef/sky130_fd_sc_hd__nom.tlef
   read_lef $kit/lef/sky130_fd_sc_hd.lef
   read_lef $views/ndec.lef
-  if {$side eq "model"} { read_liberty $views/ndec_func_$::env(CORNER).lib }
+  # The functional model unless MODE names another.
+  set mode func
+  if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+  if {$side eq "model"} { read_liberty $views/ndec_${mode}_$::env(CORNER).lib }
 
   # WRAPPER
   # One top port for each signal pin of the abstract, buses rebuilt from the
