@@ -496,3 +496,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - views-6.rst
+   * - density-1
+     - route-11's GDS, checkout of 6734682 with ``density = true``
+     - DRC with the kit's density deck
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - density-1.rst
