@@ -261,11 +261,11 @@ Interrupt
 Not checked, and estimates
 --------------------------
 
-- Metal density was not checked, and the SRAM macros are the kit's black boxes in DRC and LVS.
+- The SRAM macros are the kit's black boxes in DRC and LVS. The kit's density deck, which bounds each metal's density over the whole die from above, passed on route-11's GDS with at most 21.8% on any layer (runs/density-1.rst), but the release's sign-off configuration leaves it out. Density in windows was not measured, and a top that needs a minimum density adds fill.
 - IR drop was computed with each rail fed over all its met5 pins, not with the top's real bumps, and with 5 mW taken for each SRAM macro.
 - SRAM read timing inside the block rests on typical-only Liberty with a 10% derate. Those slacks, and the insertion delays to the macros' clock pins, are estimates.
 - The abstract was read into OpenROAD in the scratch top, and all 213 pins were routed to from outside with no router violation. A GDS of a top with the block merged has not been checked by DRC or LVS.
-- The Liberty model's input checks carry no OCV derate (see "Liberty model"), and there is no model of shift mode.
-- The reset pins' arcs in the Liberty model read up to 2.881 ns optimistic, and the model was tried at ss and ff only (runs/views-4.rst).
-- The scratch-top comparisons of runs/views-1.rst and runs/views-2.rst used models with an ideal edge at the clock pins. runs/views-3.rst compared the models with the pin slew, release 1.2's, at ss and ff, but not at tt, and runs/views-4.rst did the same for route-11's.
+- The Liberty model's input checks carry no OCV derate (see "Liberty model"), and there is no model of shift mode. A shift-mode model was written and timed in a trial, but is not delivered (runs/views-6.rst).
+- The reset pins' arcs in the Liberty model read up to 2.881 ns optimistic (runs/views-4.rst).
+- The scratch-top comparisons of runs/views-1.rst and runs/views-2.rst used models with an ideal edge at the clock pins. runs/views-3.rst compared the models with the pin slew, release 1.2's, at ss and ff, runs/views-4.rst did the same for route-11's, and runs/views-5.rst added tt.
 - The delivered SDC takes one reference register for each clock at all three corners, while the block's sign-off chooses one in each corner's session. Both lie near the same mean, and the comment in the SDC gives how far the delivered one is from it. Timing with the delivered SDC was not compared with the sign-off's.
