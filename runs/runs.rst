@@ -506,3 +506,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      -
      - density-1.rst
+   * - views-7
+     - route-11's final database, flow/views.tcl of 52b1ca3 with derated input checks
+     - models at ss, tt and ff, scratch top (trial)
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-7.rst

@@ -2,10 +2,14 @@ set side $::env(SIDE)
 set out $::env(OUT_DIR)
 file mkdir $out
 
+# Slacks to 1 ps, or to as many decimals as DIGITS gives.
+set digits 3
+if {[info exists ::env(DIGITS)]} { set digits $::env(DIGITS) }
+
 proc worst_slack {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1]
   if {![llength $paths]} { return "-" }
-  format %.3f [get_property [lindex $paths 0] slack]
+  format %.${::digits}f [get_property [lindex $paths 0] slack]
 }
 
 # One line a port: name, direction, setup slack, hold slack.
