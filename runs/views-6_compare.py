@@ -1,21 +1,11 @@
 import sys
 from pathlib import Path
 
+from scratch_tables import read_table
+
 out = Path(sys.argv[1])
 corners = sys.argv[2:]
 failed = False
-
-
-def read_table(path):
-    table = {}
-    for line in path.read_text().split("\n"):
-        if not line.strip():
-            continue
-        port, direction, setup, hold = line.split()
-        if port in ("VPWR", "VGND"):
-            continue
-        table[port] = (direction, None if setup == "-" else float(setup), None if hold == "-" else float(hold))
-    return table
 
 
 def spread(pairs):

@@ -2,6 +2,8 @@ import argparse
 import sys
 from pathlib import Path
 
+from scratch_tables import read_table
+
 parser = argparse.ArgumentParser()
 parser.add_argument("out", type=Path, help="OUT_DIR of the scratch-top runs")
 parser.add_argument("corners", nargs="+")
@@ -13,18 +15,6 @@ parser.add_argument("--outputs", type=float, default=0.001, help="largest output
 parser.add_argument("--digits", type=int, default=3, help="decimals of the slack tables")
 args = parser.parse_args()
 failed = False
-
-
-def read_table(path):
-    table = {}
-    for line in path.read_text().split("\n"):
-        if not line.strip():
-            continue
-        port, direction, setup, hold = line.split()
-        if port in ("VPWR", "VGND"):
-            continue
-        table[port] = (direction, None if setup == "-" else float(setup), None if hold == "-" else float(hold))
-    return table
 
 
 def spread(pairs):
