@@ -15,6 +15,12 @@ ci-11: CI on the SRAM pin wires in the ECO
    * - 5a5371c
      - the records of route-12 and ci-11
      - passed in 1,202 s, beside a sign-off run on the same cores
+   * - 6734682
+     - the release bars tried on route-11's build
+     - passed in 1,075 s when the previous submission landed
+   * - c090445
+     - the records of views-5, views-6, views-7 and density-1, and the scratch-top scripts
+     - passed in 1,077 s at the lowest CPU priority, beside the routing stage of the release run
 
 ::
 

@@ -467,7 +467,7 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      - route-12.rst
    * - ci-11
-     - 12f5a07, 5a5371c
+     - 12f5a07, 5a5371c, 6734682, c090445
      - global placement (CI)
      - not timed
      -
