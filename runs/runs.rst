@@ -516,3 +516,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - views-7.rst
+   * - route-13, signoff-13
+     - 6734682, one ``make signoff`` from synthesis (release 1.3, layout route-13)
+     - sign-off, SIGNOFF PASS; release bars SIGNOFF PASS
+     - +0.280 (extracted ss)
+     - 0
+     - +0.007 (extracted ff)
+     - 0
+     - 0
+     - 0.633
+     - signoff-13.rst
