@@ -48,7 +48,7 @@ final: eco
 # and their planted faults beside the sign-off command, whose figures go to
 # runs/signoff.csv. Every check runs even when an earlier one fails, and the
 # target fails if any did.
-OWN_CHECKS = own-cells own-floorplan own-targets own-xprop own-scan own-clock own-hold
+OWN_CHECKS = own-cells own-floorplan own-targets own-xprop own-scan own-clock own-hold own-models
 FINAL_SPEF = $(BUILD)/final/ndec_{corner}.spef
 .PHONY: signoff $(OWN_CHECKS)
 
@@ -76,10 +76,17 @@ own-clock: final
 own-hold: final
 	env DB=$(BUILD)/final/ndec.odb $(OPENROAD) scripts/check_hold_share.tcl
 
+# The delivered models against flat timing of the routed block, in both modes
+# at every corner (scripts/check_models). It reads the views that make views
+# wrote, so it runs after them.
+own-models: final
+	python3 scripts/check_models --views $(VIEWS) --final $(BUILD)/final --kit $(KIT_DIR) \
+	  --work $(CHECKS)/models --jobs 4 --threads 2
+
 signoff: final
 	mkdir -p $(CHECKS)
 	status=0; \
-	$(MAKE) views || status=1; \
+	$(MAKE) -j 3 views || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) check-faults check-own-faults > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/ndec.toml -j $(THREADS) --record || status=1; \
 	wait $$checks || status=1; \

@@ -6,7 +6,8 @@ VIEWS_WORK = $(BUILD)/views_work
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEWS_ENV = env FINAL_DIR=$(BUILD)/final VIEWS_DIR=$(VIEWS)
-COMMITTED_VIEWS = ndec.lef $(foreach corner,$(VIEW_CORNERS),ndec_func_$(corner).lib) ndec_func.sdc ndec_shift.sdc
+COMMITTED_VIEWS = ndec.lef $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),ndec_$(mode)_$(corner).lib)) \
+  ndec_func.sdc ndec_shift.sdc
 
 .PHONY: views views-abstract views-netlists views-models views-sdc views-commit
 
@@ -24,19 +25,21 @@ views-netlists: final
 	  -- $(VIEWS_ENV) WORK_DIR=$(VIEWS_WORK)/netlists VIEW=netlists $(VIEWS_OPENROAD) flow/views.tcl
 	python3 scripts/check_cells $(VIEWS)/ndec.v $(VIEWS)/ndec_physical.v
 
-# One session for each corner.
+# One session for each mode and corner, since a model written with several
+# corners loaded takes the slow delays at every corner.
 define model_stage
-.PHONY: views-model-$(1)
-views-model-$(1): final
-	@$$(STAGE) views_model_$(1) --dir $$(VIEWS_WORK)/model_$(1) \
-	  --inputs $$(BUILD)/final/ndec.odb $$(BUILD)/final/ndec_$(1).spef $$(SDC) flow/views.tcl $$(KIT_VIEWS) \
-	  --outputs $$(VIEWS)/ndec_func_$(1).lib \
-	  -- $$(VIEWS_ENV) WORK_DIR=$$(VIEWS_WORK)/model_$(1) VIEW=model CORNER=$(1) SDC=$$(SDC) \
+.PHONY: views-model-$(1)-$(2)
+views-model-$(1)-$(2): final
+	@$$(STAGE) views_model_$(1)_$(2) --dir $$(VIEWS_WORK)/model_$(1)_$(2) \
+	  --inputs $$(BUILD)/final/ndec.odb $$(BUILD)/final/ndec_$(2).spef $(3) flow/views.tcl $$(KIT_VIEWS) \
+	  --outputs $$(VIEWS)/ndec_$(1)_$(2).lib \
+	  -- $$(VIEWS_ENV) WORK_DIR=$$(VIEWS_WORK)/model_$(1)_$(2) VIEW=model CORNER=$(2) SDC=$(3) \
 	    $$(VIEWS_OPENROAD) flow/views.tcl
-	@grep "^views:" $$(VIEWS_WORK)/model_$(1)/log.txt
-views-models: views-model-$(1)
+	@grep "^views:" $$(VIEWS_WORK)/model_$(1)_$(2)/log.txt
+views-models: views-model-$(1)-$(2)
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_stage,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_stage,func,$(corner),$(SDC))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_stage,shift,$(corner),$(SHIFT_SDC))))
 
 # The delivered SDC of each mode has its budget references written out.
 define sdc_stage

@@ -1,6 +1,7 @@
 # Each view is written in a session of its own, chosen by VIEW: the abstract,
-# the netlists, or the timing model of one corner. A timing model written with
-# several corners loaded takes the slow clock-to-output at every corner.
+# the netlists, or the timing model of one mode and corner. A timing model
+# written with several corners loaded takes the slow clock-to-output at every
+# corner.
 set final $::env(FINAL_DIR)
 set views $::env(VIEWS_DIR)
 set work $::env(WORK_DIR)
@@ -39,6 +40,23 @@ proc section {text start end} {
   set last [string first $end $text [expr {$first + [string length $start]}]]
   if {$last < 0} { return "" }
   string range $text $first [expr {$last - 1}]
+}
+
+# The worst path from one edge of an input port to one edge of a clock, as
+# its slack in ns and, where a delay bound ends it, the constraint that a
+# check arc at the port must carry so that a top timing the same bound sees
+# the same slack: the delay from the port to the endpoint and the endpoint's
+# own setup time. Every bound of the SDC ignores clock latency (checked where
+# the SDC is read), so neither side counts the clock tree.
+proc check_path {port data clock edge delay} {
+  set paths [find_timing_paths -${data}_from [get_ports $port] -${edge}_to [get_clocks $clock] -path_delay $delay]
+  if {![llength $paths]} { error "views: no $delay path from $port ($data) to $clock ($edge)" }
+  set end [lindex $paths 0]
+  set slack [sta::time_sta_ui [$end slack]]
+  if {![$end is_path_delay]} { return [list $slack ""] }
+  set start [sta::time_sta_ui [[[$end path] start_path] arrival]]
+  set inside [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
+  list $slack [expr {$inside + [sta::time_sta_ui [$end margin]]}]
 }
 
 # A view whose pins differ from the database's ports stops the run.
@@ -207,6 +225,9 @@ switch $::env(VIEW) {
 
   model {
     set corner $::env(CORNER)
+    set checks derated
+    if {[info exists ::env(MODEL_CHECKS)]} { set checks $::env(MODEL_CHECKS) }
+    if {$checks ni {plain derated}} { error "views: MODEL_CHECKS is $checks, not plain or derated" }
     define_corners $corner
     read_corner $corner
     read_spef -corner $corner $final/ndec_$corner.spef
@@ -220,22 +241,95 @@ switch $::env(VIEW) {
     set transitions [read_text $work/port_slews.tcl]
 
     # CONSTRAINTS
-    # The functional SDC without its input driving cell, which the model would
+    # The mode's SDC without its input driving cell, which the model would
     # otherwise count into every arc. The top times its own drivers.
+    set sdc_name [file tail $::env(SDC)]
+    set modes {func "functional mode" shift "scan shift mode"}
+    if {![regexp {^ndec_(\w+)\.sdc$} $sdc_name -> mode_name] || ![dict exists $modes $mode_name]} {
+      error "views: $sdc_name is the SDC of no known mode"
+    }
     set sdc [read_text $::env(SDC)]
     if {![regexp -line {^\s*set_driving_cell\s.*-lib_cell\s+(\S+)} $sdc -> driver]} {
       error "views: $::env(SDC) sets no driving cell"
     }
     regsub -all -line {^\s*set_driving_cell\s.*$} $sdc "# driving cell left to the top" sdc
-    write_text $work/ndec_func.sdc $sdc
-    read_sdc $work/ndec_func.sdc
+    foreach line [split $sdc "\n"] {
+      if {[regexp {^\s*set_(max|min)_delay\s} $line] && ![string match "*-ignore_clock_latency*" $line]} {
+        error "views: a delay bound of $sdc_name counts clock latency, which the model's checks do not carry: $line"
+      }
+    }
+    write_text $work/$sdc_name $sdc
+    read_sdc $work/$sdc_name
     set_propagated_clock [all_clocks]
     eval $transitions
 
     # MODEL
-    set name ndec_func_$corner
+    set name ndec_${mode_name}_$corner
     write_timing_model -library_name $name -cell_name ndec $work/$name.lib
     set text [read_text $work/$name.lib]
+
+    # DERATED INPUT CHECKS
+    # write_timing_model leaves out set_timing_derate, and a top's derate
+    # scales delays but not timing checks, so the input checks miss the derate
+    # of the paths inside. By default (MODEL_CHECKS=derated) each setup and
+    # hold constraint is raised by the block's slack at its port, data edge
+    # and clock edge without the SDC's derates less that with them.
+    # write_timing_model also times a delay bound that ignores clock latency,
+    # the reset pins', as a setup check that counts the clock tree inside, so
+    # the constraint of such an arc is set to the derated delay from the port
+    # to the endpoint and the endpoint's setup time (check_path).
+    # Clock-to-output and insertion delays stay underated, because the top
+    # derates them. MODEL_CHECKS=plain keeps write_timing_model's checks as
+    # they are.
+    if {$checks eq "derated"} {
+      set lines [split $text "\n"]
+      set arcs {}
+      set pin ""
+      set type ""
+      for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} { set type "" }
+        regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock
+        regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+        if {![regexp {^(setup|hold|recovery|removal)_(rising|falling)$} $type -> check edge]} continue
+        if {![regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> data template]} continue
+        if {$template ne "scalar"} { error "views: $pin has a $type table, and only scalar checks are derated" }
+        set delay [expr {$check in {setup recovery} ? "max" : "min"}]
+        lappend arcs [list [expr {$index + 1}] $pin $data $clock [string map {rising rise falling fall} $edge] $delay]
+      }
+      if {![llength $arcs]} { error "views: no setup or hold check in $name.lib" }
+
+      set derated [lmap arc $arcs { check_path {*}[lrange $arc 1 end] }]
+      unset_timing_derate
+      set underated [lmap arc $arcs { check_path {*}[lrange $arc 1 end] }]
+
+      set raised {max {} min {} bound {}}
+      foreach arc $arcs derated_path $derated underated_path $underated {
+        lassign $arc index pin data clock edge delay
+        lassign $derated_path derated_slack bound
+        lassign $underated_path underated_slack
+        if {![regexp {^(\s*values\(")([-0-9.]+)("\);)$} [lindex $lines $index] -> head value tail]} {
+          error "views: no scalar value for the $delay check of $pin ($data) in $name.lib"
+        }
+        if {$bound eq ""} {
+          set offset [expr {$underated_slack - $derated_slack}]
+          set kind $delay
+        } else {
+          set offset [expr {$bound - $value}]
+          set kind bound
+        }
+        if {$offset < -1e-6} { error "views: the $delay check of $pin ($data) would be lowered by [expr {-$offset}] ns" }
+        lset lines $index "$head[format %.5f [expr {$value + $offset}]]$tail"
+        dict lappend raised $kind [list "$pin $data" $offset]
+      }
+      set text [join $lines "\n"]
+      foreach {kind label} {max setup min hold bound "delay bound"} {
+        set sorted [lsort -real -index 1 [dict get $raised $kind]]
+        if {![llength $sorted]} { puts "views: no $label check"; continue }
+        puts [format "views: %d %s checks raised by %.3f (%s) to %.3f ns (%s)" \
+          [llength $sorted] $label [lindex $sorted 0 1] [lindex $sorted 0 0] [lindex $sorted end 1] [lindex $sorted end 0]]
+      }
+    }
 
     # The top budgets the block by its outline, not by the area of its cells.
     set die [$block getDieArea]
@@ -246,9 +340,12 @@ switch $::env(VIEW) {
 
     # The supplies become power and ground pins of the kit's voltage.
     set volts [lindex [regexp -inline {nom_voltage\s*:\s*([0-9.]+)} $text] 1]
-    set mode "functional mode (ndec_func.sdc), corner $corner, from the extracted layout"
+    set mode "[dict get $modes $mode_name] ($sdc_name), corner $corner, from the extracted layout"
     set definition "Insertion delays count from the clock pin, whose edge has the slew that a $driver driver gives it."
     set estimate "The SRAM figures inside rest on typical-only Liberty and are estimates. No OCV derate or clock uncertainty is included."
+    if {$checks eq "derated"} {
+      set estimate "The SRAM figures inside rest on typical-only Liberty and are estimates. The setup and hold constraints include the OCV derates of the SDC on the paths inside, and those of the reset pins are the derated delay to the first synchronizer stage with its setup time, as the SDC's latency-free delay bound counts them. Clock-to-output and insertion delays include no derate, and no clock uncertainty is included."
+    }
     regsub {comment\s*:\s*"[^"]*";} $text "comment : \"NDEC $mode. $definition $estimate\";\n  voltage_map (VPWR, $volts);\n  voltage_map (VGND, 0.0);" text
     regsub {pin\("VPWR"\) \{[^\}]*\}} $text "pg_pin(\"VPWR\") {\n      voltage_name : VPWR;\n      pg_type : primary_power;\n    }" text
     regsub {pin\("VGND"\) \{[^\}]*\}} $text "pg_pin(\"VGND\") {\n      voltage_name : VGND;\n      pg_type : primary_ground;\n    }" text

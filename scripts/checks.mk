@@ -7,7 +7,7 @@ SHIFT_DB = $(lastword $(BUILD)/global_place/ndec.odb $(wildcard $(BUILD)/place/n
 CLOCK_DB = $(lastword $(BUILD)/cts/ndec.odb $(wildcard $(BUILD)/route/ndec.odb $(BUILD)/final/ndec.odb))
 CLOCK_SPEF ?=
 
-.PHONY: xprop scan-shift check-clock check-hold-share check-own-faults check-clock-faults
+.PHONY: xprop scan-shift check-clock check-hold-share check-own-faults check-clock-faults check-model-faults
 
 xprop: synth
 	python3 scripts/xprop_check --work $(BUILD)/xprop/rtl
@@ -24,7 +24,7 @@ check-hold-share:
 
 # PLANTED FAULTS
 # Each check must fail on its planted input, for the planted reason.
-check-own-faults: synth global_place check-clock-faults
+check-own-faults: synth global_place check-clock-faults check-model-faults
 	@mkdir -p $(FAULTS)
 	sed "/ctl_bvalid  <= 1'b0;/d" rtl/ndec_regs.sv > $(FAULTS)/ndec_regs.sv
 	! cmp -s rtl/ndec_regs.sv $(FAULTS)/ndec_regs.sv
@@ -60,3 +60,15 @@ check-clock-faults:
 	  --threads $(THREADS) --mode func=$(SDC) --corner ss_100C_1v60 --table $(FAULTS)/clock_late.txt \
 	  $(FAULTS)/clock_late.odb
 	grep -E "sym_clk +3\.5[0-9]+ +u_sym_in/sym_tready" $(FAULTS)/clock_late.txt
+
+# A functional model at ss whose input checks are written without the block's
+# derates, as write_timing_model gives them, beside the delivered abstract.
+check-model-faults: views-abstract
+	@mkdir -p $(FAULTS)/plain_models
+	cp $(VIEWS)/ndec.lef $(FAULTS)/plain_models/
+	env FINAL_DIR=$(BUILD)/final VIEWS_DIR=$(FAULTS)/plain_models WORK_DIR=$(FAULTS)/plain_models_work \
+	  VIEW=model CORNER=ss_100C_1v60 SDC=$(SDC) MODEL_CHECKS=plain \
+	  $(OPENROAD) flow/views.tcl > $(FAULTS)/plain_models.log
+	$(EXPECT_FAIL) "func ss_100C_1v60 in ctl_araddr\[3\] setup with derates \+0\.5[0-9]+ ns optimistic" -- \
+	  python3 scripts/check_models --views $(FAULTS)/plain_models --final $(BUILD)/final --kit $(KIT_DIR) \
+	  --work $(FAULTS)/models --modes func --corners ss_100C_1v60 --jobs 3 --threads 2

@@ -43,6 +43,11 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# LAYOUT DECKS
+# The kit's density rules run with the DRC deck.
+[decks]
+density = true
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 
@@ -101,6 +106,10 @@ built = "build/ndec/views/ndec.lef"
 [[rebuilt]]
 committed = "views/ndec_func_*.lib"
 built = "build/ndec/views/ndec_func_*.lib"
+
+[[rebuilt]]
+committed = "views/ndec_shift_*.lib"
+built = "build/ndec/views/ndec_shift_*.lib"
 
 [[rebuilt]]
 committed = "views/ndec_*.sdc"
