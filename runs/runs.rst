@@ -526,3 +526,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      - 0.633
      - signoff-13.rst
+   * - views-8
+     - ea29b46 on signoff-13's final database
+     - hand-off views of release 1.4, model accuracy check and its planted fault
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-8.rst
