@@ -536,3 +536,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - views-8.rst
+   * - ci-12
+     - ea29b46
+     - global placement (CI)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ci-12.rst
