@@ -1,12 +1,33 @@
 NDEC integration notes
 ======================
 
-NDEC is delivered as one hardened block in sky130hd. These notes are for the engineer who places it in the SoC top: what the block looks like from outside, what the top must provide, and what it can rely on. Figures marked route-7 come from the database of release 1.2 (runs/route-7.rst, runs/signoff-7.rst). Its floorplan, clock tree and pin drivers differ from the earlier layouts: the macro halos are notched before the SRAM pin fields, and every clock gate is cloned at its register clusters. Figures marked route-11 come from the layout whose ECO stage also draws the 97 met4 wires of the SRAM address and mask pins, with placement, clock tree and routing otherwise as on route-7 (runs/views-4.rst). Figures marked with an earlier run describe that run's layout and have not been measured again on route-7: route-4 (runs/route-4.rst, runs/signoff-4.rst, rebuilt unchanged by release 1.1 as route-5), route-3 (runs/route-3.rst, runs/signoff-3.rst), route-2 (runs/route-2.rst, runs/signoff-2.rst) and route-1 (runs/route-1.rst, runs/views-1.rst). The pin positions and the port budgets are set by the flow's settings and constraints, not by the layout, and are the same on every run. Figures that rest on the typical-only SRAM Liberty or on the 5 mW a macro taken for power are estimates.
+NDEC is delivered as one hardened block in sky130hd, 2,970.68 um wide and 1,865.92 um high, with its signal pins on met3 at the west and east edges and its supplies on met5. These notes are for the engineer who places it in the SoC top.
+
+Every figure below was measured on the release layout. Release 1.4 changes only the hand-off views and the documents, and its flow from synthesis to the final database is that of release 1.3, whose release run (signoff-13) built the database measured here. Each figure names its run:
+
+- measure-2 is our measurement on signoff-13's final database, SPEF and views. Its run record gives the commands.
+- signoff-13 is the release run of 1.3, with its sign-off report.
+- views-8 built the views of 1.4 from that database and checked their timing models against flat timing.
+
+Figures that rest on the typical-only SRAM Liberty, or on the 5 mW taken for each SRAM macro, are estimates.
+
+Placing the block
+-----------------
+
+The top must do the following before anything else:
+
+- Place the origin (the lower left corner) on the top's met3 track grid, a multiple of 0.68 um in y, and on its site grid (0.46 um in x). Every pin centre lies at 0.34 um plus a multiple of 0.68 um from the origin, so the pins then sit on the top's met3 tracks. At (120.06, 119.68) um in a scratch top the router reached all 213 pins with no violation and no pin off track (measure-2).
+- Line up the met5 straps. The origin must lie 24.48 um below the centre line of one of the top's VPWR straps, modulo the top's pitch of 27.2 um.
+- Use orientation N only. The LEF has no SYMMETRY statement, because the pins face fixed sides and the straps sit at a fixed offset from the origin.
+- Apply its own OCV derates and clock uncertainty when it times NDEC. The sign-off of the block used 0.95 early and 1.05 late on cell and net delays, 0.4 ns setup and 0.05 ns hold uncertainty.
+- Time NDEC with ``ndec_func_<corner>.lib`` in the functional mode and ``ndec_shift_<corner>.lib`` in scan shift. These models are meant for a top that applies OCV derates. Their setup and hold constraints already carry the block's own derate, and their clock-to-output and insertion delays are left for the top to derate.
+
+A top that times without any derate reads the input checks pessimistic by the block's own derate. At ss that is up to 0.596 ns in setup and 0.297 ns in hold (``ctl_araddr[3]``), at tt 0.310 ns and 0.158 ns, and at ff 0.188 ns and 0.102 ns (views-8, confirming views-7). The outputs are not affected. Models without the derate in their checks can be written by the flow's model session with ``MODEL_CHECKS=plain``. They are not delivered.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database into ``build/ndec/views``. ``make views-commit`` copies the LEF, the three Liberty files and the two delivered SDC files into ``views/``, where they are committed, and sign-off compares the committed copies with freshly built ones.
+``make views`` writes every view from the final database into ``build/ndec/views``. ``make views-commit`` copies the LEF, the six Liberty models and the two SDC files into ``views/``, where they are committed, and sign-off compares the committed copies with freshly built ones.
 
 .. list-table::
    :header-rows: 1
@@ -16,31 +37,26 @@ Hand-off views
    * - ``ndec.gds``
      - Layout with the kit's cell and SRAM layouts merged.
    * - ``ndec.lef``
-     - Abstract: outline, signal pins, met5 supply pins, obstructions, antenna areas.
-   * - ``ndec_func_ss_100C_1v60.lib``, ``ndec_func_tt_025C_1v80.lib``, ``ndec_func_ff_n40C_1v95.lib``
-     - Timing model of the functional mode, one corner a file, from the extracted layout.
+     - Abstract with the outline, signal pins, met5 supply pins, obstructions and antenna areas.
+   * - ``ndec_func_<corner>.lib``, ``ndec_shift_<corner>.lib``
+     - Timing models of the functional and the shift mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, from the extracted layout.
    * - ``ndec.v``
      - Logical netlist, without tap, fill and antenna diode cells.
    * - ``ndec_physical.v``
      - Netlist with every cell, taps, fill and diodes included, and supply connections, for the top's LVS.
-   * - ``ndec_ss_100C_1v60.spef``, ``ndec_tt_025C_1v80.spef``, ``ndec_ff_n40C_1v95.spef``
-     - Parasitics, extracted with the maximum, nominal and minimum rules.
+   * - ``ndec_<corner>.spef``
+     - Parasitics at the three corners, extracted with the maximum, nominal and minimum rules.
    * - ``ndec_func.sdc``, ``ndec_shift.sdc``
      - The block's constraints of each mode, with the reference register of every port budget written out.
 
-Both netlists are checked for excluded cells when they are written. The delivered SDC files stand alone. The block's own constraints in constraints/ place each port budget at the mean clock arrival of the block's registers through ``at_mean_arrival`` from the sign-off command's ``sdc.tcl``. flow/views.tcl reads them on the final layout at ss, tt and ff together, and writes each budget's reference into the delivered copy as ``-reference_pin`` on the register that at_mean_arrival chooses, with the clock's mean arrival at each corner in a comment above it. A top that times NDEC flat reads them as they are.
+Both netlists are checked for excluded cells when they are written. The delivered SDC files stand alone, and a top that times NDEC flat reads them as they are. The block's own constraints place each port budget at the mean clock arrival of the block's registers through ``at_mean_arrival`` of the sign-off set-up. The delivered copies name the register that it chooses at ss, tt and ff together as ``-reference_pin``, with the clock's mean arrival at each corner in a comment above it.
 
-Outline and placement
----------------------
-
-The block is 2,970.68 um wide and 1,865.92 um high (1.6:1), with its origin at the lower left corner. The origin must lie on the top's met3 track grid (0.68 um in y) and its site grid, so that the pins sit on the top's tracks. At (120, 120) um the router of the scratch top reported every pin off track (DRT-0419), and at (120.06, 119.68) um none. The core inside it keeps a margin of about 10 um. The LEF has no SYMMETRY statement and the block is placed in orientation N only, because the pins face fixed sides and the supply straps sit at a fixed offset from the origin.
-
-The block's met5 supply straps must line up with the top's met5 straps. The top places the block so that its origin lies 24.48 um below the centre line of one of the top's VPWR straps, modulo the pitch of 27.2 um.
+The views of 1.4 (views-8) equal those of 1.3 except the Liberty models. The LEF, both netlists, the GDS, the SPEF files and both SDC files are byte-identical, and the LEF in ``views/`` equals signoff-13's.
 
 Pins
 ----
 
-Every signal pin is a 1.0 x 0.3 um rectangle on met3 at the outline, on the west edge (x = 0) or the east edge (x = 2,970.68 um). Pins sit on met3 tracks (0.68 um pitch), nominally 4 um apart on the west edge and 6 um apart on the east edge, so neighbouring pins are 3.40 to 4.08 um and 5.44 to 6.12 um apart. The positions below are the pin centres measured in the LEF of route-1, with bus bits in ascending order from the first y downwards.
+Every signal pin is a 1.0 x 0.3 um rectangle on met3 at the outline, on the west edge (x = 0) or the east edge (x = 2,970.68 um). Within a group, neighbouring pins are 3.40 or 4.08 um apart on the west edge (178 pins) and 5.44 or 6.12 um apart on the east edge (35 pins). The table gives the pin centres (measure-2), with bus bits in ascending order from the first y downwards.
 
 .. list-table::
    :header-rows: 1
@@ -114,18 +130,18 @@ Every signal pin is a 1.0 x 0.3 um rectangle on met3 at the outline, on the west
      - east
      - 846.26, 840.14, 834.02
 
-``core_clk`` sits at the core's mid-line, where the block's clock spine starts. ``ctl_araddr[1:0]`` and ``ctl_awaddr[1:0]`` are not read inside, and ``ctl_bresp[0]`` and ``ctl_rresp[0]`` are tied low, because only full-word accesses are defined.
+``core_clk`` sits at the core's mid-line, where the block's clock spine starts. ``ctl_araddr[1:0]`` and ``ctl_awaddr[1:0]`` are not read inside, and ``ctl_bresp[0]`` and ``ctl_rresp[0]`` are tied low, because only full-word accesses are defined. These six pins have no timing arcs.
 
 Supply, keep-outs and routing over the block
 --------------------------------------------
 
-The supply pins are the block's met5 straps, ``VPWR`` and ``VGND``, horizontal and 1.6 um wide at the SoC top's pitch of 27.2 um for each net. VPWR straps are centred at y = 24.48 + 27.2 k um (69 straps), VGND straps at y = 38.08 + 27.2 k um (68 straps), and every strap runs from x = 10.12 to 2,960.56 um. Inside, the straps feed met4 straps at the same pitch and the met1 rails, and they reach the SRAMs' vccd1 and vssd1 through met4.
+The supply pins are the block's met5 straps, ``VPWR`` and ``VGND``, horizontal and 1.6 um wide at the top's pitch of 27.2 um for each net. The 68 VPWR straps are centred at y = 24.48 + 27.2 k um (up to 1,846.88 um) and the 67 VGND straps at y = 38.08 + 27.2 k um (up to 1,833.28 um), and every strap runs from x = 10.12 to 2,960.56 um (measure-2). Inside, the straps feed met4 straps at the same pitch and the met1 rails, and they reach the SRAMs' vccd1 and vssd1 through met4.
 
 The LEF obstructs li1 and met1 to met4 over the whole outline. On met3 it leaves each pin and one track pitch (0.68 um) around it open, so that the top's wire reaches the pin on met3 from outside the outline. met5 is free except for the supply straps. The top therefore routes nothing over the block except its own met5 supply straps, which overlap the block's. Signals of the top must not use met5 over the block, because met5 carries only power in the SoC.
 
-Each signal pin carries the gate area (ANTENNAGATEAREA) and the diffusion area (ANTENNADIFFAREA) of the kit's cells that the block joins to it, so that the top's antenna check sees the input buffers, the output drivers and the block's own antenna diodes. The metal inside the block is not given as partial area.
+Each signal pin carries the gate area (ANTENNAGATEAREA, 122 pins) and the diffusion area (ANTENNADIFFAREA, 89 pins) of the kit's cells that the block joins to it, so that the top's antenna check sees the input buffers, the output drivers and the block's own antenna diodes. The metal inside the block is not given as partial area.
 
-Static IR drop is held to 3% per rail inside the block, as the block's own share, with every SRAM macro counted at 5 mW (an estimate) and the supplies taken at the met5 pins. The block measured 0.053% at 151.2 mW on the testbench's workload (route-7, signoff-7). The top's drop comes on top of the block's and must be budgeted there.
+Static IR drop is held to 3% per rail inside the block, as the block's own share, with every SRAM macro counted at 5 mW (an estimate) and each rail fed at its met5 pins. The release run (signoff-13) gives 0.045% (0.818 mV) on VPWR and 0.053% (0.958 mV) on VGND. The block drew 151.2 mW on the testbench's workload in the functional mode at tt, of which 82.1 mW is the SRAM macros (an estimate) and 23.2 mW the clock network (signoff-13). The top's drop comes on top of the block's and must be budgeted there.
 
 Clocks
 ------
@@ -135,31 +151,73 @@ Clocks
 - The latency from each clock pin to any flop or macro clock pin must be at most 3.5 ns, with skew within 0.6 ns, at every corner. The top lines up the tracking and position engines against this latency.
 - In shift mode every clock runs at 50 ns with ``scan_en`` and ``scan_mode`` high.
 
-Latency is measured from the clock pin, as the late arrival of the rising edge at a flop or macro clock pin less its late arrival at the pin, where the edge has the slew that the SDC's sky130_fd_sc_hd__buf_2 driver gives it and the sign-off's 5% derates apply. The driver's own delay into the pin lies outside the block, and the top adds it with its own driver.
+Latency is measured from the clock pin, as the late arrival of the rising edge at a flop or macro clock pin less its late arrival at the pin, where the edge has the slew that the SDC's sky130_fd_sc_hd__buf_2 driver gives it (0.338 ns rising on ``core_clk`` at ss) and the sign-off's 5% derates apply. The driver's own delay into the pin lies outside the block, and the top adds it with its own driver. The models' insertion delays use the same definition without the derate, so the latency is the model's rising figure times 1.05.
 
-The Liberty model's insertion delays use the same definition without the derate. The table gives them for route-7, over rising and falling edges. scripts/check_clock applies the 5% late derate, so its figures are the model's rising-edge figures times 1.05, within 1 ps at every clock and corner.
-
-.. list-table::
+.. list-table:: Insertion delays of the models (views-8) and latency from the pin (signoff-13)
    :header-rows: 1
 
    * - Clock
-     - ss_100C_1v60 (ns)
-     - tt_025C_1v80 (ns)
-     - ff_n40C_1v95 (ns)
+     - Corner
+     - Model, rising edge (ns)
+     - Model, falling edge (ns)
+     - Latency from the pin (ns)
+     - Skew (ns)
    * - ``core_clk``
-     - 2.655 to 3.260
-     - 1.491 to 1.847
-     - 1.002 to 1.220
+     - ss
+     - 2.786 to 3.260
+     - 2.655 to 3.136
+     - 2.924 to 3.422
+     - 0.498
+   * -
+     - tt
+     - 1.525 to 1.848
+     - 1.491 to 1.785
+     - 1.601 to 1.939
+     - 0.338
+   * -
+     - ff
+     - 1.010 to 1.220
+     - 1.002 to 1.174
+     - 1.060 to 1.280
+     - 0.220
    * - ``ctl_clk``
-     - 2.551 to 2.909
-     - 1.427 to 1.637
-     - 0.943 to 1.090
+     - ss
+     - 2.744 to 2.909
+     - 2.551 to 2.720
+     - 2.881 to 3.054
+     - 0.173
+   * -
+     - tt
+     - 1.549 to 1.637
+     - 1.427 to 1.519
+     - 1.626 to 1.719
+     - 0.092
+   * -
+     - ff
+     - 1.032 to 1.090
+     - 0.943 to 1.004
+     - 1.083 to 1.145
+     - 0.061
    * - ``sym_clk``
-     - 1.613 to 1.772
-     - 0.878 to 0.982
-     - 0.584 to 0.655
+     - ss
+     - 1.665 to 1.772
+     - 1.613 to 1.711
+     - 1.748 to 1.860
+     - 0.112
+   * -
+     - tt
+     - 0.920 to 0.982
+     - 0.878 to 0.938
+     - 0.965 to 1.031
+     - 0.066
+   * -
+     - ff
+     - 0.615 to 0.655
+     - 0.584 to 0.621
+     - 0.646 to 0.687
+     - 0.041
 
-On route-7, scripts/check_clock gives 2.924 to 3.422 ns for ``core_clk`` and 2.881 to 3.054 ns for ``ctl_clk`` at ss, within the 3.5 ns limit, and 1.939 and 1.280 ns at most at tt and ff. The skew of ``core_clk`` is 0.498 ns at ss, 0.338 ns at tt and 0.220 ns at ff, within the 0.6 ns limit. The block meets its latency and skew limits at every corner in both modes.
+The functional and shift models give the same insertion delays, and scripts/check_clock gives the same latency in both modes. The latest ``core_clk`` sink is 0.078 ns inside the 3.5 ns limit at ss, and the ``core_clk`` skew 0.102 ns inside the 0.6 ns limit.
 
 Port timing
 -----------
@@ -206,20 +264,128 @@ Budgets count from the mean clock arrival at the block's port registers. Every p
      - none
      - asynchronous, at most one core_clk period from pin to the first synchronizer stage
 
-Inputs are timed with a sky130_fd_sc_hd__buf_2 driver and outputs with a 20 fF load. Minimum input and output delays are 0. ``scan_en`` and ``scan_mode`` are held low in functional mode and high in shift mode, and have no arcs in the model.
+Inputs are timed with a sky130_fd_sc_hd__buf_2 driver and outputs with a 20 fF load. Minimum input and output delays are 0. ``scan_en`` and ``scan_mode`` are held low in functional mode and high in shift mode, and have no arcs in the models.
 
-Liberty model
--------------
+We timed the final database flat with the block's constraints of each mode, as signed off, at each corner with that corner's SPEF (measure-2). The table gives the worst slack of each group of ports in the functional mode, with the budgets above taken by the outside.
 
-The model gives each port its clock, setup and hold at the inputs, clock-to-output tables over the load at the outputs, the pin capacitance, and the minimum and maximum insertion delay of each clock. It is written from the functional SDC without its driving cell, in one session for each corner, so that each file holds its own corner's delays. Each clock pin keeps the slew that the buf_2 driver gives it at that corner (0.338 ns rising at ss on core_clk on route-11), but not the driver's delay. It contains no OCV derate and no clock uncertainty. The top applies its own. The model's area is the block's outline, 2,970.68 x 1,865.92 um (5,543,051.2 um2), read from the database's die area.
+.. list-table:: Worst port slack in the functional mode, measure-2 (ns)
+   :header-rows: 1
 
-We placed the block in a scratch top with the kit's technology LEF, timed every boundary port with the model, and compared it with flat timing of the routed block under the same constraints and with the same buf_2 slew at the clock pins (runs/views-4.rst at ss and ff and runs/views-5.rst at tt, both on route-11, after runs/views-3.rst on route-7 and runs/views-1.rst and runs/views-2.rst on earlier layouts). With the top's 5% derates applied to the model, clock-to-output at all 85 timed outputs agreed with flat timing within 1 ps at ss, tt and ff. The setup and hold arcs of the inputs are timing checks, which the top's cell-delay derate does not scale. They lack the 5% derate of the path inside the block, and over all 114 timed inputs of route-11 they read up to 0.596 ns (setup) and 0.297 ns (hold) optimistic at ss, 0.310 ns and 0.158 ns at tt, and 0.188 ns and 0.102 ns at ff, the most at ``ctl_araddr[3]``. Without derates on either side the model agreed with flat timing within 1 ps, so the missing derate is the whole error. Until the model carries it, the top must keep that margin on NDEC's inputs, or time them flat with the block's netlist and SPEF. The margin belongs to the layout, and runs/views-3_input_margin.tcl measures it again on a newer one.
+   * - Ports
+     - ss setup
+     - ss hold
+     - tt setup
+     - tt hold
+     - ff setup
+     - ff hold
+   * - ``sym_`` inputs
+     - 3.377
+     - 0.964
+     - 5.629
+     - 0.465
+     - 6.524
+     - 0.252
+   * - ``sym_tready``
+     - 5.445
+     - 2.107
+     - 6.650
+     - 1.051
+     - 7.143
+     - 0.662
+   * - ``msg_`` outputs
+     - 4.053
+     - 1.508
+     - 5.184
+     - 0.757
+     - 5.683
+     - 0.465
+   * - ``msg_tready``
+     - 0.430
+     - 1.582
+     - 3.422
+     - 0.700
+     - 4.570
+     - 0.419
+   * - ``ctl_`` inputs
+     - 4.342
+     - 0.639
+     - 9.417
+     - 0.274
+     - 11.424
+     - 0.138
+   * - ``ctl_`` outputs
+     - 9.751
+     - 1.308
+     - 10.886
+     - 0.621
+     - 11.323
+     - 0.382
+   * - ``scan_in``
+     - 3.040
+     - 0.741
+     - 4.657
+     - 0.375
+     - 5.317
+     - 0.215
+   * - ``scan_out``
+     - 1.554
+     - 1.806
+     - 3.877
+     - 0.886
+     - 4.873
+     - 0.568
+   * - reset pins, against the 12.5 ns bound
+     - 9.401
+     -
+     - 11.019
+     -
+     - 11.587
+     -
 
-The reset pins are bounded in the block's SDC by a maximum delay that ignores clock latency. The model turns that bound into setup arcs with the synchronizer clock's insertion delay already taken off, so they read up to 2.881 ns optimistic at ss on route-11 (``ctl_rst_n``: 14.587 ns of slack in the model against 11.706 ns flat, runs/views-4.rst). The flat slack is at least 9.641 ns on every reset pin (``sym_rst_n`` at ss).
+``msg_tready`` has the least setup slack, 0.430 ns at ss, so the position engine must hold it to its 5.6 ns budget. The least hold slack is 0.138 ns at ``ctl_rready`` at ff. In shift mode every port keeps at least 29.342 ns of setup slack (``ctl_araddr[3]`` at ss), and no hold slack is below the functional mode's at the same port. The reset pins are held high by case analysis in shift mode.
 
-A register in the top that launches into NDEC must be clocked at about NDEC's insertion delay. With the top's clock arriving at the NDEC pin at the same time as at its own register, hold at NDEC's inputs fails by about the insertion delay minus the path inside (up to 2.4 ns at ss in the trial, flat and model alike).
+Liberty models
+--------------
 
-The model covers the functional mode only. Shift mode is timed flat with ``ndec_shift.sdc``.
+Each model is written by OpenROAD's write_timing_model from the final database with the extracted SPEF of its corner, in one session for each mode and corner, because a model written with several corners loaded takes the slow delays at every corner. The session reads the mode's SDC without its driving cell, which is left to the top. Each clock pin keeps the slew that the SDC's buf_2 driver gives it at that corner, but not the driver's delay.
+
+OpenROAD's write_timing_model leaves set_timing_derate out. A top's derate then scales the model's delays but not its timing checks, so the flow puts the block's derate into the checks itself:
+
+- Each setup and hold constraint of an input is raised by the block's slack at that port, data edge and clock edge without the SDC's derates, less the same slack with them. At ss this raises the setup constraints by 0.109 to 0.596 ns and the hold constraints by 0.109 to 0.324 ns (views-8).
+- The reset pins' constraints are the derated delay from the pin to the first synchronizer stage plus that stage's setup time, as the SDC's latency-free delay bound counts them. The shift models have no reset arcs.
+- Clock-to-output arcs and insertion delays carry no derate, because the top derates them as cell delays. No clock uncertainty is included.
+
+The model's area is the block's outline, 5,543,051.2 um2.
+
+scripts/check_models (``own-models`` in ``make signoff``) places the block alone in a scratch top with the abstract and each model, and compares every port's setup and hold slack with flat timing of the routed block under the same constraints and clock pin slews, once with the top's 5% derates and once without any. It fails on any error more than 1 ps optimistic. On views-8 it compared 4,794 checks in both modes at the three corners and passed. The table gives model slack less flat slack over both modes, so a positive figure is optimistic.
+
+.. list-table:: Model errors, views-8
+   :header-rows: 1
+
+   * - Corner
+     - Inputs, with the top's derates (ps)
+     - Outputs, with and without derates (ps)
+     - Inputs without derates, setup (ns)
+     - Inputs without derates, hold (ns)
+   * - ss
+     - -0.002 to +0.057
+     - -0.589 to +0.890
+     - -0.596 to -0.014
+     - -0.297 to -0.111
+   * - tt
+     - -0.004 to +0.043
+     - -0.364 to +0.618
+     - -0.310 to -0.007
+     - -0.158 to -0.062
+   * - ff
+     - -0.005 to +0.038
+     - -0.437 to +0.481
+     - -0.188 to -0.005
+     - -0.102 to -0.042
+
+With the top's derates the input checks, the reset pins included, agree with flat timing within 0.06 ps, and the outputs within 0.9 ps. The largest error is +0.890 ps at ``ctl_rdata[1]`` (setup, ss). Without derates the inputs read pessimistic by the block's own derate, from 0.014 ns at ``ctl_rst_n`` to 0.596 ns at ``ctl_araddr[3]`` in setup at ss.
+
+A register in the top that launches into NDEC must be clocked at about NDEC's insertion delay. The scratch top clocks every input budget from an ideal edge at the block's clock pin, as a top would whose clock reaches the NDEC pin and its own register at the same time. There hold at NDEC's inputs fails by up to 2.167 ns at ss (``scan_in[0]``, model and flat alike, views-8), which is about the insertion delay less the path inside.
 
 Resets
 ------
@@ -237,7 +403,7 @@ Full scan with ten chains, stitched by placement. A chain never crosses a clock 
    * - Chains
      - Ports
      - Clock
-     - Flops a chain (route-3)
+     - Flops a chain (signoff-13)
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
@@ -261,11 +427,10 @@ Interrupt
 Not checked, and estimates
 --------------------------
 
-- The SRAM macros are the kit's black boxes in DRC and LVS. The kit's density deck, which bounds each metal's density over the whole die from above, passed on route-11's GDS with at most 21.8% on any layer (runs/density-1.rst), but the release's sign-off configuration leaves it out. Density in windows was not measured, and a top that needs a minimum density adds fill.
+- The SRAM macros are the kit's black boxes in DRC and LVS.
+- Metal density comes from density-1, which ran the kit's density deck on the GDS of route-11. That GDS equals signoff-13's apart from its date stamps. The deck passed with at most 21.8% metal on any layer (met1) against at most 60%, and met5 has 11.5% against at most 76%. The release configuration of 1.3 leaves the deck out, and that of 1.4 runs it, so these figures stand until a release run gives its own. Density in windows was not measured, and a top that needs a minimum density adds fill.
 - IR drop was computed with each rail fed over all its met5 pins, not with the top's real bumps, and with 5 mW taken for each SRAM macro.
 - SRAM read timing inside the block rests on typical-only Liberty with a 10% derate. Those slacks, and the insertion delays to the macros' clock pins, are estimates.
-- The abstract was read into OpenROAD in the scratch top, and all 213 pins were routed to from outside with no router violation. A GDS of a top with the block merged has not been checked by DRC or LVS.
-- The Liberty model's input checks carry no OCV derate (see "Liberty model"), and there is no model of shift mode. A shift-mode model was written and timed in a trial, but is not delivered (runs/views-6.rst).
-- The reset pins' arcs in the Liberty model read up to 2.881 ns optimistic (runs/views-4.rst).
-- The scratch-top comparisons of runs/views-1.rst and runs/views-2.rst used models with an ideal edge at the clock pins. runs/views-3.rst compared the models with the pin slew, release 1.2's, at ss and ff, runs/views-4.rst did the same for route-11's, and runs/views-5.rst added tt.
-- The delivered SDC takes one reference register for each clock at all three corners, while the block's sign-off chooses one in each corner's session. Both lie near the same mean, and the comment in the SDC gives how far the delivered one is from it. Timing with the delivered SDC was not compared with the sign-off's.
+- The abstract was routed to from outside in a scratch top only. A GDS of a top with the block merged has not been checked by DRC or LVS, and the top's antenna check was not run.
+- The model check clocks the input budgets from an ideal edge and gives the top no drivers of its own.
+- The delivered SDC names one reference register for each clock at all three corners, while the sign-off chooses one in each corner's session. measure-2 also chose one in each session, but not always the sign-off's register. At ``msg_tready`` its setup slack is 2.1 to 2.5 ps below the sign-off's (0.430 against 0.432 ns at ss). Timing with the delivered SDC was not compared with the sign-off's.

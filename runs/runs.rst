@@ -546,3 +546,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - ci-12.rst
+   * - measure-2
+     - signoff-13's build with views-8's models, from a checkout of a35c7f0
+     - integration figures: pins, straps, insertion, port margins at three corners, IR drop, power
+     - +0.280 (extracted ss, flat session)
+     -
+     - +0.007 (extracted ff, flat session)
+     -
+     -
+     -
+     - measure-2.rst
