@@ -199,7 +199,7 @@ switch $::env(VIEW) {
     compare_pins $views/ndec.lef [lmap {match pin} $pins { set pin }]
     foreach {supply use} {VPWR POWER VGND GROUND} {
       set pin [section $text "\n  PIN $supply\n" "\n  END $supply\n"]
-      set straps [regexp -all {RECT} $pin]
+      set straps [regexp -all {\mRECT\M} $pin]
       if {![string match "*USE $use ;*" $pin] || ![string match "*LAYER met5 ;*" $pin] || !$straps} {
         error "views: $supply has no met5 $use pin in the abstract"
       }

@@ -47,7 +47,7 @@ Abstract and pins
    supply: VPWR 68 met5 straps centred at 24.48 + 27.2 k um up to 1846.88, 0 off that pitch, x {10.12 to 2960.56, 1.60 high}
    supply: VGND 67 met5 straps centred at 38.08 + 27.2 k um up to 1833.28, 0 off that pitch, x {10.12 to 2960.56, 1.60 high}
 
-Each pin centre in the notes' table equals the one printed here, so no pin has moved since route-1. The notes gave 69 VPWR and 68 VGND straps, which came from the abstract session's own log line (``views: VPWR has 69 met5 straps``). That line counts the word RECT in the pin's text, and the word DIRECTION contains it once. The LEF holds 68 and 67 straps, as the sign-off's IR note also says (``VPWR over its 68 pin shapes on met5; VGND over its 67 pin shapes on met5``). The log line in flow/views.tcl is unchanged.
+Each pin centre in the notes' table equals the one printed here, so no pin has moved since route-1. The notes gave 69 VPWR and 68 VGND straps, which came from the abstract session's own log line (``views: VPWR has 69 met5 straps``). That line counts the word RECT in the pin's text, and the word DIRECTION contains it once. The LEF holds 68 and 67 straps, as the sign-off's IR note also says (``VPWR over its 68 pin shapes on met5; VGND over its 67 pin shapes on met5``). The log line in flow/views.tcl now counts RECT as a whole word. On views-8's build the abstract stage then printed 68 and 67 straps and wrote the same LEF byte for byte. The release commit ea29b46 still has the old line, which changes no view.
 
 In the scratch top, the block at (120.06, 119.68) um in orientation N, the route side of runs/views-3_scratch_top.tcl routed all 213 nets with 0 violations and 25,548 um of wire (25,547 um on met3), and reported no pin off track::
 
