@@ -3,10 +3,10 @@ NDEC integration notes
 
 NDEC is delivered as one hardened block in sky130hd, 2,970.68 um wide and 1,865.92 um high, with its signal pins on met3 at the west and east edges and its supplies on met5. These notes are for the engineer who places it in the SoC top.
 
-Every figure below was measured on the release layout. Release 1.4 changes only the hand-off views and the documents, and its flow from synthesis to the final database is that of release 1.3, whose release run (signoff-13) built the database measured here. Each figure names its run:
+Every figure below was measured on the release layout. Release 1.4 changes only the hand-off views and the documents, and its flow from synthesis to the final database is that of release 1.3. Its release run (signoff-14) rebuilt release 1.3's database byte for byte, so the figures measured on signoff-13's build hold for it. Each figure names its run:
 
 - measure-2 is our measurement on signoff-13's final database, SPEF and views. Its run record gives the commands.
-- signoff-13 is the release run of 1.3, with its sign-off report.
+- signoff-13 and signoff-14 are the release runs of 1.3 and 1.4, whose sign-off reports give the same figures.
 - views-8 built the views of 1.4 from that database and checked their timing models against flat timing.
 
 Figures that rest on the typical-only SRAM Liberty, or on the 5 mW taken for each SRAM macro, are estimates.
@@ -428,7 +428,7 @@ Not checked, and estimates
 --------------------------
 
 - The SRAM macros are the kit's black boxes in DRC and LVS.
-- Metal density comes from density-1, which ran the kit's density deck on the GDS of route-11. That GDS equals signoff-13's apart from its date stamps. The deck passed with at most 21.8% metal on any layer (met1) against at most 60%, and met5 has 11.5% against at most 76%. The release configuration of 1.3 leaves the deck out, and that of 1.4 runs it, so these figures stand until a release run gives its own. Density in windows was not measured, and a top that needs a minimum density adds fill.
+- Metal density is bounded only from above. The release run of 1.4 (signoff-14) ran the kit's density deck over the whole die and it passed, with at most 21.8% metal on any layer (met1) against at most 60%, and 11.5% on met5 against at most 76%, as density-1 had found on route-11's GDS. The deck has no minimum and no windows, so density in windows was not measured, and a top that needs a minimum density adds fill.
 - IR drop was computed with each rail fed over all its met5 pins, not with the top's real bumps, and with 5 mW taken for each SRAM macro.
 - SRAM read timing inside the block rests on typical-only Liberty with a 10% derate. Those slacks, and the insertion delays to the macros' clock pins, are estimates.
 - The abstract was routed to from outside in a scratch top only. A GDS of a top with the block merged has not been checked by DRC or LVS, and the top's antenna check was not run.

@@ -556,3 +556,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      -
      - measure-2.rst
+   * - route-14, signoff-14
+     - ea29b46, one ``make signoff`` from synthesis (release 1.4, layout route-14 equal to route-13)
+     - sign-off with the density deck and the model check, SIGNOFF PASS; release bars SIGNOFF PASS
+     - +0.280 (extracted ss)
+     - 0
+     - +0.007 (extracted ff)
+     - 0
+     - 0
+     - 0.633
+     - signoff-14.rst
