@@ -537,7 +537,7 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      - views-8.rst
    * - ci-12
-     - ea29b46
+     - ea29b46, a1080b7
      - global placement (CI)
      - not timed
      -
