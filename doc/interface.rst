@@ -284,7 +284,7 @@ Addresses from 0x100 to 0x1FF are core-side: they read or act on state in the ``
      - ``HAS_FREE``
      - WO
      - 
-     - Writing 1 to bit s frees slot s. A write during a GF run is held and takes effect when the run ends.
+     - Writing 1 to bit s frees slot s if the slot holds a page when the write reaches the core. A write during a GF run is held and takes effect when the run ends.
    * - 0x114
      - ``HAS_INFO``
      - RO
@@ -338,6 +338,10 @@ An E6-B page is a HAS page when its CRC is good, ``CTRL.has_store`` is 1, and it
 
 A GF run computes, for each of the 14 words w and each byte b, the sum over the 32 slots s of ``coef[s] * page[s][w].byte[b]`` in GF(256) with the polynomial x^8 + x^4 + x^3 + x^2 + 1, addition being XOR. Slots whose coefficient is 0 add nothing; the engine reads every slot, used or free. The run takes 14 x 32 reads and sends one message with the header described above. While it runs, writes to ``GF_COEFn`` and ``GF_CTRL`` are refused and ``HAS_FREE`` writes are held until the run ends, so a run always reads the pages that were stored when it started, apart from pages stored into free slots during the run. Firmware that wants a stable result gives free slots a coefficient of 0.
 
+A ``HAS_FREE`` write accepted at a ``ctl_clk`` edge reaches the core in the core cycle that ends at the next ``ctl_clk`` edge. The write frees only the slots of its mask that hold a page in that cycle. A write that is held during a GF run keeps that set of slots and frees it when the run ends. A page that is stored during the run, or in the cycle in which the write reaches the core, keeps its slot, its ``HAS_USED`` bit and its ``HAS_INFO`` entry. Firmware can therefore write all ones to ``HAS_FREE`` at any time to free every page stored so far.
+
+The release 1.4 layout frees the slots as written instead. With it, a held write also frees a page stored into one of its slots during the run, and a write that reaches the core in the cycle in which a page is stored into one of its slots frees that page, while the page's ``HAS_INFO`` entry stays in the FIFO. The ECO layout of release 1.5 has the behaviour described above.
+
 Where requests meet
 -------------------
 
@@ -350,8 +354,8 @@ Where requests meet
      - Round robin as above; the order between sources is otherwise free, and a bench must accept any order that keeps each source's own order.
    * - ``HAS_FREE`` written during a GF run.
      - Held; the slots are freed in the cycle after the run's message is complete.
-   * - ``HAS_FREE`` written in the cycle in which a page is stored into that slot.
-     - The store happens first, so the page is freed with the slot. Firmware frees only slots it has read from ``HAS_INFO``, so this is not an expected use.
+   * - ``HAS_FREE`` reaches the core in the cycle in which a page is stored into one of its slots.
+     - The page is kept, because its slot did not hold a page when the write arrived. A write that reaches the core one cycle later frees it.
    * - ``GF_COEFn`` or ``GF_CTRL`` written during a run.
      - Refused, SLVERR, gf_refused.
    * - ``HAS_INFO`` read in the cycle in which an entry is added.
@@ -366,5 +370,5 @@ Where requests meet
      - It has no effect, reads 0 and answers SLVERR.
    * - ``GF_CTRL`` start while the previous GF message still waits for the arbiter.
      - Accepted. The engine is busy at once but begins reading when the previous message has left its buffer, so gf_done follows that message.
-   * - A slot freed by a held ``HAS_FREE`` that received a page during the run.
-     - The free applies to the slots as written, so that page is freed too. Firmware avoids this by not freeing slots that may be refilled during a run.
+   * - A held ``HAS_FREE`` whose mask covers a slot that receives a page during the run.
+     - The page is kept. The held write frees only the slots that held a page when it reached the core.
