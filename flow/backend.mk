@@ -46,49 +46,56 @@ final: eco
 # SIGN-OFF
 # The hand-off views first, then the project's own checks on the final views
 # and their planted faults beside the sign-off command, whose figures go to
-# runs/signoff.csv. Every check runs even when an earlier one fails, and the
-# target fails if any did.
+# runs/signoff.csv. The functional ECO is built beside them from the final
+# database and signed off after them in the same way. Every check runs even
+# when an earlier one fails, and the target fails if any did.
 OWN_CHECKS = own-cells own-floorplan own-targets own-xprop own-scan own-clock own-hold own-models
 FINAL_SPEF = $(BUILD)/final/ndec_{corner}.spef
+CHECK_DEPS ?= final
+XPROP_RTL ?=
 .PHONY: signoff $(OWN_CHECKS)
 
-own-cells: final
+own-cells: $(CHECK_DEPS)
 	python3 scripts/check_cells $(BUILD)/synth/ndec.v $(BUILD)/final/ndec.v
 
-own-floorplan: final
+own-floorplan: $(CHECK_DEPS)
 	env DB=$(BUILD)/floorplan/ndec.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-own-targets: final
+own-targets: $(CHECK_DEPS)
 	env DB=$(BUILD)/final/ndec.odb LEGALIZED=1 $(OPENROAD) scripts/check_targets.tcl
 
-own-xprop: final
-	python3 scripts/xprop_check --work $(BUILD)/xprop/rtl
+own-xprop: $(CHECK_DEPS)
+	python3 scripts/xprop_check --work $(BUILD)/xprop/rtl $(XPROP_RTL)
 	python3 scripts/xprop_check --work $(BUILD)/xprop/synth $(BUILD)/synth/ndec.v
 	python3 scripts/xprop_check --work $(BUILD)/xprop/final $(BUILD)/final/ndec.v
 
-own-scan: final
+own-scan: $(CHECK_DEPS)
 	python3 scripts/scan_shift --threads $(THREADS) --work $(BUILD)/scan_shift_final $(BUILD)/final/ndec.odb
 
-own-clock: final
+own-clock: $(CHECK_DEPS)
 	python3 scripts/check_clock --threads $(THREADS) --spef "$(FINAL_SPEF)" --table $(CHECKS)/clock.txt \
 	  $(BUILD)/final/ndec.odb
 
-own-hold: final
+own-hold: $(CHECK_DEPS)
 	env DB=$(BUILD)/final/ndec.odb $(OPENROAD) scripts/check_hold_share.tcl
 
 # The delivered models against flat timing of the routed block, in both modes
 # at every corner (scripts/check_models). It reads the views that make views
 # wrote, so it runs after them.
-own-models: final
+own-models: $(CHECK_DEPS)
 	python3 scripts/check_models --views $(VIEWS) --final $(BUILD)/final --kit $(KIT_DIR) \
 	  --work $(CHECKS)/models --jobs 4 --threads 2
 
 signoff: final
 	mkdir -p $(CHECKS)
 	status=0; \
+	$(MAKE) eco1-final > $(CHECKS)/eco1_flow.log 2>&1 & eco=$$!; \
 	$(MAKE) -j 3 views || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) check-faults check-own-faults > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/ndec.toml -j $(THREADS) --record || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS)/own_checks.log; \
+	wait $$eco || status=1; \
+	cat $(CHECKS)/eco1_flow.log; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
