@@ -431,3 +431,18 @@ RTL freeze
 ----------
 
 The RTL is frozen at b770820. The bench covers 99.1% of its lines and 98.9% of its branches, and the first pass to GDS found nothing in it to change. From here on, an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+
+Functional ECO 1
+----------------
+
+The HAS store frees a slot when a ``HAS_FREE`` write reaches the core, and release 1.4 frees the slots as written. A held write then frees a page stored during the GF run, and a write in the cycle of a commit frees the page just stored, while the page's ``HAS_INFO`` entry stays. ECO 1 changes this on the signed-off layout, so that a free takes only the slots that hold a page when it arrives (the interface document, "HAS store and GF engine"). In ndec_has the free mask is ANDed with ``used_mask`` where it is taken, and the commit is ordered after the free. No register is added.
+
+The frozen design's RTL and scripts stay as they are, so that make rebuilds the release database. The change is a patch in eco/ that make applies to a copy of the sources, together with the bench's new directed runs. The ECO itself works on the release's final routed database:
+
+- We synthesize the patched copy with the frozen synthesis script. Only the next state of ``u_has/used_mask`` and ``u_has/free_held`` changes (64 flops).
+- A script copies the fan-in cones of those 64 flops from the new netlist into the database. It finds the flops, the cone's leaf drivers and the pins by query, connects each flop's D pin to its new cone and removes the old gates that then drive nothing.
+- The new cells are placed in free sites near their loads with every other cell locked, in place of fill cells.
+- Only the nets whose connections changed are routed. Every other net is held as special wiring during that route, so the clock tree, the 97 SRAM pin wires and all other wires keep their shapes.
+- The frozen final script then fills the gaps and writes the database, DEF, netlist, SPEF and GDS. The hand-off views are rebuilt from them.
+
+The ECO has its own sign-off configuration with the same limits and settings, a frozen table on the release database and its own targets. We set them from the new netlist before the first run. The new cones hold 174 cells, and at most 26 buffers may be added where a leaf net gets too many loads. Each new cell takes the place of at most two fill cells and leaves at most two gaps to fill, so at most 600 cells are added and 700 removed, the old cones' 222 synthesized gates and their repair buffers included. At most 500 nets are routed again: the new cells' outputs, the 64 D nets, the leaf nets and the nets that lose loads. No cell may move or change size.

@@ -19,7 +19,7 @@ eco1-src:
 
 eco1-synth: eco1-src kit
 	@$(STAGE) eco1_synth --dir $(ECO_BUILD)/synth \
-	  --inputs $(ECO_SRC)/design.json $(ECO_PATCHES) $(ECO_SOURCES) flow/synth.tcl $(KIT_VIEWS) \
+	  --inputs $(DESIGN_JSON) $(RTL_FILES) $(ECO_PATCHES) scripts/eco_source flow/synth.tcl $(KIT_VIEWS) \
 	  --settings "FLOW_HOME=$(FLOW_HOME)" --outputs $(ECO_BUILD)/synth/ndec.v \
 	  -- env DESIGN_JSON=$(ECO_SRC)/design.json SYNTH_DIR=$(ECO_BUILD)/synth yosys -c flow/synth.tcl
 	@python3 scripts/check_cells $(ECO_BUILD)/synth/ndec.v
