@@ -266,9 +266,9 @@ Budgets count from the mean clock arrival at the block's port registers. Every p
 
 Inputs are timed with a sky130_fd_sc_hd__buf_2 driver and outputs with a 20 fF load. Minimum input and output delays are 0. ``scan_en`` and ``scan_mode`` are held low in functional mode and high in shift mode, and have no arcs in the models.
 
-We timed the final database flat with the block's constraints of each mode, as signed off, at each corner with that corner's SPEF (measure-2). The table gives the worst slack of each group of ports in the functional mode, with the budgets above taken by the outside.
+We timed the final database flat with the block's constraints of each mode, as signed off, at each corner with the flow's SPEF of that corner (measure-2). The table gives the worst slack of each group of ports in the functional mode, with the budgets above taken by the outside. The ``msg_tready`` row is the sign-off's own (signoff-14), because measure-2 reads it 2.1 to 2.5 ps lower in setup (see Not checked, and estimates).
 
-.. list-table:: Worst port slack in the functional mode, measure-2 (ns)
+.. list-table:: Worst port slack in the functional mode, measure-2, with ``msg_tready`` from signoff-14 (ns)
    :header-rows: 1
 
    * - Ports
@@ -300,12 +300,12 @@ We timed the final database flat with the block's constraints of each mode, as s
      - 5.683
      - 0.465
    * - ``msg_tready``
-     - 0.430
-     - 1.582
-     - 3.422
-     - 0.700
-     - 4.570
-     - 0.419
+     - 0.432
+     - 1.580
+     - 3.424
+     - 0.697
+     - 4.572
+     - 0.417
    * - ``ctl_`` inputs
      - 4.342
      - 0.639
@@ -342,7 +342,7 @@ We timed the final database flat with the block's constraints of each mode, as s
      - 11.587
      -
 
-``msg_tready`` has the least setup slack, 0.430 ns at ss, so the position engine must hold it to its 5.6 ns budget. The least hold slack is 0.138 ns at ``ctl_rready`` at ff. In shift mode every port keeps at least 29.342 ns of setup slack (``ctl_araddr[3]`` at ss), and no hold slack is below the functional mode's at the same port. The reset pins are held high by case analysis in shift mode.
+``msg_tready`` has the least setup slack, 0.432 ns at ss (signoff-14), so the position engine must hold it to its 5.6 ns budget. The least hold slack is 0.138 ns at ``ctl_rready`` at ff. In shift mode every port keeps at least 29.342 ns of setup slack (``ctl_araddr[3]`` at ss), and no hold slack is below the functional mode's at the same port. The reset pins are held high by case analysis in shift mode.
 
 Liberty models
 --------------
@@ -433,4 +433,5 @@ Not checked, and estimates
 - SRAM read timing inside the block rests on typical-only Liberty with a 10% derate. Those slacks, and the insertion delays to the macros' clock pins, are estimates.
 - The abstract was routed to from outside in a scratch top only. A GDS of a top with the block merged has not been checked by DRC or LVS, and the top's antenna check was not run.
 - The model check clocks the input budgets from an ideal edge and gives the top no drivers of its own.
-- The delivered SDC names one reference register for each clock at all three corners, while the sign-off chooses one in each corner's session. measure-2 also chose one in each session, but not always the sign-off's register. At ``msg_tready`` its setup slack is 2.1 to 2.5 ps below the sign-off's (0.430 against 0.432 ns at ss). Timing with the delivered SDC was not compared with the sign-off's.
+- The delivered SDC names one reference register for each clock at all three corners, while the sign-off chooses one in each corner's session. Timing with the delivered SDC was not compared with the sign-off's.
+- measure-2 timed the flow's SPEF, while the sign-off times its own extraction of the layout, so measure-2's port slacks differ from the sign-off's by up to 4 ps in the table above and 10 ps at a single port (``scan_out[4]``). At ``msg_tready`` the sign-off's extraction delays the clock at the ``msg_`` registers by 3.2 to 3.5 ps, but the data from the pin, which counts from the reference register's clock, by only 0.2 to 0.7 ps. That gives the sign-off 2.9 to 3.1 ps more setup slack and about as much less hold slack, of which the other reference registers that measure-2 chose take back 0.4 to 0.8 ps.

@@ -221,3 +221,52 @@ Not measured
 - The top's antenna check and DRC and LVS of a top GDS with the block merged were not run.
 - Timing with the delivered SDC files was not compared with these sessions.
 - The model errors were not measured again here. They are views-8's own figures.
+
+Reference registers
+-------------------
+
+A later check, made after the release of 1.4. The port-margin sessions above read ``msg_tready`` 2.1 to 2.5 ps below the sign-off in setup, and that was put down to the reference registers that at_mean_arrival chose. It comes from the parasitics instead. We ran one OpenROAD session a corner with two threads, with this record's method (signoff-13's final database and the kit's Liberty) but with signoff-14's own effective SDC of the corner (/var/cache/ndec-rel14/signoff/ndec/timing/func/<corner>/effective.sdc, reference registers included), and with two SPEF corners: the flow's SPEF as above, and the sign-off's own extraction in ``parasitics/`` of the same report folder. That SDC gives loads in fF and names the PDK's typical SRAM libraries in its derates, which were mapped to the kit's copies at ss and ff. The session script is runs/measure-2_reference.tcl, and its core is::
+
+   read_db /var/cache/ndec-rel13/ndec/final/ndec.odb
+   define_corners flow signoff
+   set_cmd_units -capacitance fF
+   read_sdc effective_$corner.sdc
+   set_cmd_units -capacitance pF
+   read_spef -corner flow /var/cache/ndec-rel13/ndec/final/ndec_$corner.spef
+   sta::set_path_divider |
+   read_spef -corner signoff /var/cache/ndec-rel14/signoff/ndec/parasitics/$corner.spef
+
+::
+
+   reference: ss_100C_1v60 spef flow    core_clk from u_ldpc/g_lane[11].u_lane/queue[7][5]$_DFFE_PP_/CLK, late 3.351611 early 3.032409 ns
+   msg_tready: ss_100C_1v60 spef flow    setup 0.429505 hold 1.582526
+   reference: ss_100C_1v60 spef signoff core_clk from u_ldpc/g_lane[11].u_lane/queue[7][5]$_DFFE_PP_/CLK, late 3.352837 early 3.033519 ns
+   msg_tready: ss_100C_1v60 spef signoff setup 0.432384 hold 1.579722
+
+.. list-table:: ``msg_tready`` setup and hold slack (ns)
+   :header-rows: 1
+
+   * - Corner
+     - measure-2
+     - Sign-off's SDC, flow's SPEF
+     - Sign-off's SDC and SPEF
+     - signoff-14's report
+   * - ss
+     - 0.4299, 1.5822
+     - 0.4295, 1.5825
+     - 0.432384, 1.579722
+     - 0.432384, 1.579722
+   * - tt
+     - 3.4218, 0.6995
+     - 3.4212, 0.7001
+     - 3.424290, 0.697044
+     - 3.424290, 0.697044
+   * - ff
+     - 4.5700, 0.4188
+     - 4.5692, 0.4195
+     - 4.572146, 0.416538
+     - 4.572146, 0.416538
+
+With the sign-off's extraction the sessions give signoff-14's figures exactly, and they agree within 0.000001 ns with the sign-off's report at every output (170 checks a corner) and at the inputs whose worst path it lists (93 or 94 checks a corner). With the sign-off's registers on the flow's SPEF, ``msg_tready`` still reads 2.9 to 3.1 ps low. The registers that measure-2 chose arrive 0.3 to 0.8 ps earlier than the sign-off's on the same SPEF (3.3513 against 3.3516 ns at ss), so they give 0.4 to 0.8 ps more setup slack, not less. In the sign-off's extraction the clock reaches ``u_out/msg_tdata[25]`` 3.5 ps later at ss (3.1440 against 3.1405 ns on the capture side), while the data from the pin arrives only 0.7 ps later (14.5003 against 14.4996 ns). On the same SPEF the choice of registers moves any port slack by at most 1.5 ps, and the extraction moves single ports by up to 10 ps (``scan_out[4]`` setup, 10.2 ps at ss). The integration notes now give signoff-14's ``msg_tready`` row and say why measure-2's figures differ.
+
+The sessions took 100 to 114 s each. Timing all three corners in one session failed twice. Replacing the port delays with unset_input_delay and read_sdc crashed OpenROAD (signal 11) in the next timing update. Scenes with one mode a corner (read_sdc -mode, define_scene) put the reference register's clock 0.19 ns earlier than the sessions above, and were not used. The other rows of the notes' table keep measure-2's figures, and the two extractions were not compared beyond these paths.
