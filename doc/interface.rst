@@ -338,7 +338,7 @@ An E6-B page is a HAS page when its CRC is good, ``CTRL.has_store`` is 1, and it
 
 A GF run computes, for each of the 14 words w and each byte b, the sum over the 32 slots s of ``coef[s] * page[s][w].byte[b]`` in GF(256) with the polynomial x^8 + x^4 + x^3 + x^2 + 1, addition being XOR. Slots whose coefficient is 0 add nothing; the engine reads every slot, used or free. The run takes 14 x 32 reads and sends one message with the header described above. While it runs, writes to ``GF_COEFn`` and ``GF_CTRL`` are refused and ``HAS_FREE`` writes are held until the run ends, so a run always reads the pages that were stored when it started, apart from pages stored into free slots during the run. Firmware that wants a stable result gives free slots a coefficient of 0.
 
-A ``HAS_FREE`` write accepted at a ``ctl_clk`` edge reaches the core in the core cycle that ends at the next ``ctl_clk`` edge. The write frees only the slots of its mask that hold a page in that cycle. A write that is held during a GF run keeps that set of slots and frees it when the run ends. A page that is stored during the run, or in the cycle in which the write reaches the core, keeps its slot, its ``HAS_USED`` bit and its ``HAS_INFO`` entry. Firmware can therefore write all ones to ``HAS_FREE`` at any time to free every page stored so far.
+A ``HAS_FREE`` write accepted at a ``ctl_clk`` edge reaches the core in the core cycle that ends at the next ``ctl_clk`` edge. The write frees only the slots of its mask that hold a page in that cycle. A write that is held during a GF run keeps that set of slots and frees it when the run ends. A page that is stored in the cycle in which the write reaches the core, or later while the write is held during a run, keeps its slot, its ``HAS_USED`` bit and its ``HAS_INFO`` entry. Firmware can therefore write all ones to ``HAS_FREE`` at any time to free every page stored so far.
 
 The release 1.4 layout frees the slots as written instead. With it, a held write also frees a page stored into one of its slots during the run, and a write that reaches the core in the cycle in which a page is stored into one of its slots frees that page, while the page's ``HAS_INFO`` entry stays in the FIFO. The ECO layout of release 1.5 has the behaviour described above.
 
