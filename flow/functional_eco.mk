@@ -42,11 +42,12 @@ functional-eco: final eco1-synth
 # Only the nets that lost their wires are routed; every other wire is held.
 functional-eco-route: functional-eco
 	@$(STAGE) functional_eco_route --dir $(ECO_BUILD)/functional_eco_route \
-	  --inputs $(ECO_BUILD)/functional_eco/ndec.odb $(SETUP) flow/functional_eco_route.tcl $(KIT_VIEWS) \
+	  --inputs $(ECO_BUILD)/functional_eco/ndec.odb $(SETUP) flow/route_changed_nets.tcl scripts/copy_wires.py \
+	    $(KIT_VIEWS) \
 	  --settings $(COMMON_SETTINGS) --outputs $(ECO_BUILD)/functional_eco_route/ndec.odb \
 	  -- env THREADS=$(BACKEND_THREADS) IN_DB=$(ECO_BUILD)/functional_eco/ndec.odb \
 	    OUT_DB=$(ECO_BUILD)/functional_eco_route/ndec.odb WORK=$(ECO_BUILD)/functional_eco_route \
-	    $(BACKEND_OPENROAD) flow/functional_eco_route.tcl
+	    $(BACKEND_OPENROAD) flow/route_changed_nets.tcl
 	@grep "^functional_eco:" $(ECO_BUILD)/functional_eco_route/log.txt
 
 # FINAL VIEWS

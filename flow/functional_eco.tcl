@@ -330,10 +330,14 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # FREE SITES
-# The database is filled, so free sites are runs of abutting fill cells. A
-# new cell is put on the run nearest its target, preferring places that take
-# at most two fill cells, and keeps a site clear of every conb_1, which
-# breaks npc.2 when it abuts some cells (o21ai_0 among them).
+# The database is filled, so free sites are runs of abutting fill cells and
+# the sites of the old cones' cells, which the sweep removes before
+# legalisation. A new cell is put on the run nearest its target, preferring
+# places that take at most two fill cells, and keeps a site clear of every
+# conb_1, which breaks npc.2 when it abuts some cells (o21ai_0 among them).
+# It also keeps a free site on each side, which is filled later, because
+# new cells packed against their neighbours left the router with shorts at
+# their pins that it could not clear with every other wire held.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_orients {}
@@ -345,12 +349,53 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[string match sky130_fd_sc_hd__fill_* $master]} {
     dict lappend free [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  } elseif {[dict exists $doomed [$inst getName]]} {
+    dict lappend free [$box yMin] [list [$box xMin] [$box xMax] ""]
   } elseif {[string match sky130_fd_sc_hd__conb_* $master]} {
     dict lappend ties [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
 dict for {row_y segments} $free { dict set free $row_y [lsort -integer -index 0 $segments] }
 set row_ys [lsort -integer [dict keys $free]]
+
+# Wires held by the routing step may run on met1 over fill, where a new
+# cell's pins would short them, so such sites are not used. The nets of the
+# old cones' cells lose their wires and do not count.
+set unwired {}
+dict for {name inst} $doomed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set unwired [[$iterm getNet] getName] 1 }
+  }
+}
+set row_base [lindex $row_ys 0]
+set met1 [[ord::get_db_tech] findLayer met1]
+set met1_space [$met1 getSpacing]
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set blocked {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $unwired [$net getName]]} continue
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {[[$via getBottomLayer] getName] ne "met1" && [[$via getTopLayer] getName] ne "met1"} continue
+      } elseif {[[$shape getTechLayer] getName] ne "met1"} {
+        continue
+      }
+      set row_y [expr {[$shape yMin] - ([$shape yMin] - $row_base) % $row_height}]
+      for {} {$row_y < [$shape yMax]} {incr row_y $row_height} {
+        dict lappend blocked $row_y [list [expr {[$shape xMin] - $met1_space}] [expr {[$shape xMax] + $met1_space}]]
+      }
+    }
+  }
+}
+puts "functional_eco: [llength [concat {*}[dict values $blocked]]] met1 wire spans over rows kept clear of new cells"
 
 proc row_runs {row_y low high} {
   global free
@@ -372,7 +417,7 @@ proc row_runs {row_y low high} {
 }
 
 proc site_near {x y width radius} {
-  global ties row_ys site_width row_height
+  global ties row_ys site_width row_height blocked
   set candidates {}
   set first [lsearch -sorted -integer -bisect $row_ys [expr {$y - $radius - $row_height}]]
   foreach row_y [lrange $row_ys [expr {max(0, $first)}] end] {
@@ -391,6 +436,13 @@ proc site_near {x y width radius} {
         if {[dict exists $ties $row_y]} {
           foreach tie [dict get $ties $row_y] {
             if {$place < [lindex $tie 1] + $site_width && $place + $width > [lindex $tie 0] - $site_width} { set clear 0 }
+          }
+        }
+        if {[dict exists $blocked $row_y]} {
+          set cell_low [expr {$place + $site_width}]
+          set cell_high [expr {$place + $width - $site_width}]
+          foreach span [dict get $blocked $row_y] {
+            if {[lindex $span 0] < $cell_high && [lindex $span 1] > $cell_low} { set clear 0; break }
           }
         }
         if {!$clear} continue
@@ -437,8 +489,8 @@ proc eco_name {name} {
 }
 
 proc place_near {inst x y} {
-  global fills_removed most_fills row_orients
-  set width [[$inst getMaster] getWidth]
+  global fills_removed most_fills row_orients site_width
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
   set site ""
   for {set radius [dbu 20]} {$site eq "" && $radius <= [dbu 320]} {set radius [expr {2 * $radius}]} {
     set site [site_near $x $y $width $radius]
@@ -446,6 +498,7 @@ proc place_near {inst x y} {
   if {$site eq ""} { fail "no free site within 320 um of [$inst getName]" }
   lassign [lrange $site 2 3] row_y place
   set fills [take_site $row_y $place $width]
+  incr place $site_width
   set most_fills [expr {max($most_fills, [llength $fills])}]
   foreach fill $fills {
     lappend fills_removed [list [$fill getName] [[$fill getMaster] getName]]
