@@ -120,6 +120,8 @@ for inst in routed.getInsts():
     diode.setPlacementStatus("PLACED")
     for iterm in inst.getITerms():
         if iterm.getNet() is not None and not iterm.getNet().isSpecial():
+            if iterm.getNet().getName() not in names:
+                fail(f"antenna diode {inst.getName()} is on {iterm.getNet().getName()}, whose wire is held")
             diode.findITerm(iterm.getMTerm().getName()).connect(block.findNet(iterm.getNet().getName()))
     diodes += 1
 for inst in routed.getInsts():
