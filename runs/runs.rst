@@ -566,3 +566,24 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      - 0.633
      - signoff-14.rst
+   * - eco1-1
+     - add7ec7 on a copy of signoff-14's build
+     - ECO 1 on release 1.4's database: netlist change, placement, routing of 295 nets, final views, sign-off; SIGNOFF FAIL (routing: 43 shorts; LVS: 1 open, 1 short)
+     - not read (slack 42 of 42 items passed)
+     - 0
+     - not read (passed)
+     - 0
+     - 43 shorts
+     - 0.633
+     - eco1-1.rst
+   * - ci-13
+     - add7ec7
+     - CI with the patched copy's lock, design and bench; passed in 935 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci-13.rst
+
