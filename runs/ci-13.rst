@@ -13,3 +13,5 @@ ci-13: CI with ECO 1
    ci: 4 passed, 0 failed
 
 It took 935 s (15.6 min), against 684 s for ci-12 with only the first stages of a release run beside it. The patched copy's bench took 527 s there, most of it the Verilator build of the bench.
+
+CI passed again on c5ee6d7, the head after the records of eco1-1, in 678 s with the ECO's sign-off ending beside it. The commits between add7ec7 and c5ee6d7 change scripts/copy_wires.py, which CI does not run, and records.

@@ -74,7 +74,15 @@ The sign-off command failed. These checks passed: lock, rebuilt (9 of 9, with th
          fail rules/Short/met2: 85 in .../routing/violations.txt: ...
          fail shorts: 43 shorts: has_used_mask[3] to net139_fanout_0_31 on met1 at 563.730 1177.250 um, ...
 
-The drc, rtl, coverage, routing of the other items and the record had not all ended when these notes were written, and their verdicts are not recorded here.
+rtl (the layout against the patched sources), coverage (99.14% and 98.91%) and goals (8 of 8: 0 moved, 0 resized, 184 added, 201 removed, nets routed within 500) passed too. drc and parasitics failed on the same faults, and the run ended ``SIGNOFF FAIL ndec_eco1 (not signed off): 27 passed; failed: routing, drc, lvs, parasitics``::
+
+   FAIL  drc          3 of 5 items passed, 3086 s
+         fail rule/m1.2: 8 of 'm1.2 : min. m1 spacing : 0.14um' at (612.64, 1170.97) in ndec, ...
+         fail rule/m2.2: 12 of 'm2.2 : min. m2 spacing : 0.14um' at (640.69, 1179.85) in ndec, ...
+   FAIL  parasitics   0 of 3 items passed, 1414 s
+         fail ss_100C_1v60: 1 of 71315 loaded nets have no or partial parasitics (unrouted or open?): u_vit/u_page/net2534
+
+The figures ``--record`` wrote to runs/signoff.csv for ndec_eco1 were not kept, because they come from a layout with shorts.
 
 Cause
 -----
@@ -113,8 +121,11 @@ Before and after
    * - Model check, worst error
      - +0.890 ps
      - +0.890 ps
-   * - Setup, hold, SRAM pin slew, power, IR drop
-     - +0.280 ns, +0.007 ns, 0.03986 ns, 151.2 mW, 0.053%
-     - the checks passed, but the layout has shorts, so their figures are not taken as results
+   * - Setup, hold, power
+     - +0.280 ns, +0.007 ns, 151.2 mW
+     - +0.280 ns, +0.0068 ns, 151.2 mW, on a layout with shorts, so not taken as results
+   * - SRAM pin slew, IR drop
+     - 0.03986 ns, 0.053%
+     - both checks passed; figures not read
 
 Stage times on the shared machine: eco1_synth 76 s, functional_eco 181 s, functional_eco_route 938 s, eco1_final 156 s, the views about 10 minutes with three at a time, and the sign-off command about 40 minutes beside CI.

@@ -568,12 +568,12 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - signoff-14.rst
    * - eco1-1
      - add7ec7 on a copy of signoff-14's build
-     - ECO 1 on release 1.4's database: netlist change, placement, routing of 295 nets, final views, sign-off; SIGNOFF FAIL (routing: 43 shorts; LVS: 1 open, 1 short)
-     - not read (slack 42 of 42 items passed)
+     - ECO 1 on release 1.4's database: netlist change, placement, routing of 295 nets, final views, sign-off; SIGNOFF FAIL, 27 passed (routing: 43 shorts; DRC: 20 spacing; LVS and parasitics: 1 open, 1 short)
+     - +0.280 (extracted ss, on a layout with shorts)
      - 0
-     - not read (passed)
+     - +0.007 (extracted ff)
      - 0
-     - 43 shorts
+     - 43 shorts, 20 spacing
      - 0.633
      - eco1-1.rst
    * - ci-13

@@ -6,7 +6,7 @@ NDEC is the navigation-message decoder of a GNSS receiver SoC. It deinterleaves 
 
 Release 1.4 (ea29b46) is **signed off**. Its release run, signoff-14, ended SIGNOFF PASS with every own check passed, and so did its release bars (runs/signoff-14.rst, runs/releases.rst).
 
-ECO 1 changes how the HAS store frees slots. A `HAS_FREE` write now frees only the slots that hold a page when it reaches the core, so a page stored during a GF run or in the write's own cycle is kept (doc/interface.rst, "HAS store and GF engine"). It is made as a functional ECO on release 1.4's final routed database, with the frozen RTL and scripts left as they are (doc/plan.rst, "Functional ECO 1"). The RTL and bench changes are patches in eco/ that make applies to a copy of the sources, and signoff/ndec_eco1.toml signs the ECO layout off with the same limits. The ECO's trial on release 1.4's build, eco1-1, **failed sign-off**: the router left 43 shorts between new wires and held ones, and an antenna diode on a held net stayed unwired (runs/eco1-1.rst). The ECO is therefore not signed off, and release 1.5 is **not cut**.
+ECO 1 changes how the HAS store frees slots. A `HAS_FREE` write now frees only the slots that hold a page when it reaches the core, so a page stored during a GF run or in the write's own cycle is kept (doc/interface.rst, "HAS store and GF engine"). It is made as a functional ECO on release 1.4's final routed database, with the frozen RTL and scripts left as they are (doc/plan.rst, "Functional ECO 1"). The RTL and bench changes are patches in eco/ that make applies to a copy of the sources, and signoff/ndec_eco1.toml signs the ECO layout off with the same limits. The ECO's trial on release 1.4's build, eco1-1, **failed sign-off** with 27 checks passed: the router left 43 shorts and 20 spacing errors between new wires and held ones, and an antenna diode on a held net stayed unwired, so routing, DRC, LVS and parasitics failed (runs/eco1-1.rst). The ECO is therefore not signed off, and release 1.5 is **not cut**.
 
 ## Targets and results
 
@@ -16,9 +16,9 @@ Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup
 |---|---|---|---|
 | Setup and hold, both modes, every corner | slack >= 0 | PASS, 42 of 42 items; setup +0.280 ns (func, ss), hold +0.007 ns (func, ff) | PASS, 42 of 42 items, on a layout with shorts |
 | Locked limits | equal to the project's copy | PASS, 2 of 2 items | PASS |
-| Final netlist against the RTL, equivalence, structure | signoff bars | PASS | equiv and structure PASS against the patched netlist; rtl not read at the time of writing |
+| Final netlist against the RTL, equivalence, structure | signoff bars | PASS | PASS: equiv against the patched netlist, rtl against the patched sources, structure |
 | Layout frozen against the release (ports, pins, pin order, outline, clock tree, placement) | no change but the listed removals | | PASS, 7 of 7 items; 201 gates of the old cones removed, no cell moved |
-| ECO's own targets | 0 moved, 0 resized, at most 600 added, 700 removed, 500 nets routed | | 174 cone cells and 10 diodes added, 201 removed, 0 moved, 295 nets routed (stage logs) |
+| ECO's own targets | 0 moved, 0 resized, at most 600 added, 700 removed, 500 nets routed | | PASS, 8 of 8 goals: 184 added (174 cone cells, 10 diodes), 201 removed, 0 moved, 0 resized |
 | Wires other than the changed nets | unchanged | | 71,342 nets compared, unchanged, the 97 SRAM pin wires and every clock net among them |
 | Crossings | signoff bar | PASS, 6 of 6 items | PASS, 6 of 6 items |
 | Hand-off views rebuilt equal to views/ | signoff bar | PASS, 9 of 9 items | PASS, 9 of 9 items; the abstract equals release 1.4's, the models and SDC are in views/eco1 |
@@ -26,10 +26,10 @@ Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup
 | Clock latency and skew, every corner (scripts/check_clock) | <= 3.5 ns, <= 0.6 ns | PASS: core_clk 2.924 to 3.422 ns, skew 0.498 ns at ss | PASS, the same table line for line |
 | Slew, capacitance, fanout | Liberty and SDC limits | PASS, 19 of 19 items; worst SRAM address pin 0.03986 ns against 0.04 (0.14 ps of margin) | PASS, 19 of 19 items |
 | Hold buffers (scripts/check_hold_share.tcl) | < 8% of cell area | 67 buffers, 0.11% | 67 buffers, 0.11% |
-| Routing, antennas, LVS | no violation | PASS; 0 of 71,662 signal nets open | **FAIL**: 43 shorts and 184 short markers on met1 and met2 between new and held wires, 1 net open at an unwired antenna diode; antenna check PASS |
-| DRC, metal density | no violation | PASS, 0 violations with the kit's main and density decks; at most 21.8% metal (met1) against 60% | not read at the time of writing |
+| Routing, antennas, LVS | no violation | PASS; 0 of 71,662 signal nets open | **FAIL**: 43 shorts and 184 short markers on met1 and met2 between new and held wires, 1 net open at an unwired antenna diode (parasitics fails on it too); antenna check PASS |
+| DRC, metal density | no violation | PASS, 0 violations with the kit's main and density decks; at most 21.8% metal (met1) against 60% | **FAIL**: 8 met1 and 12 met2 spacing errors around u_has |
 | Static IR drop | <= 3% | PASS, 0.053% | PASS |
-| Power on the bench's workload | reported | 151.2 mW, of which 82.1 mW the SRAM macros (estimate) | computed, not taken as a result on a layout with shorts |
+| Power on the bench's workload | reported | 151.2 mW, of which 82.1 mW the SRAM macros (estimate) | 151.2 mW, not taken as a result on a layout with shorts |
 | Outline | 5.50 to 5.56 mm2, 1.6:1, 46% | 2970.68 x 1865.92 um die (5.543 mm2), 45.97% at the floorplan | unchanged (frozen outline) |
 | Pin sides, macro orientation, chains, layers, halos (scripts/check_targets.tcl) | as the plan gives | PASS | PASS |
 | Scan shift through every chain (scripts/scan_shift) | 10 chains, no domain crossed | PASS, 10 chains, 10,205 flops | PASS, 10 chains, 10,205 flops |
