@@ -96,7 +96,7 @@ The antenna repair in the scratch session added diodes on nets that broke no rul
 Next
 ----
 
-- Hold every other wire as special wiring in the scratch session, as the sign-off notes advise, with the placement of this run, which keeps new cells off sites under held met1 wires. A run of that kind on this placement reached 0 router violations at the end of this session (/var/cache/ndec-h3/run3), and was not brought into the flow or signed off.
+- Hold every other wire as special wiring in the scratch session, as the sign-off notes advise, with the placement of this run, which keeps new cells off sites under held met1 wires. A scratch run of that kind on this placement, outside the flow, reached 0 router violations as this record was written. It was not brought into the flow or signed off.
 - Place antenna diodes for the violating pins only, on sites clear of held wires, instead of the repair's own placement.
 - Then repeat eco1-1, and make the release run of 1.5.
 
