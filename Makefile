@@ -130,13 +130,12 @@ early:
 	signoff run signoff/ndec.toml --early $(BUILD)/place/ndec.odb --out build/signoff-early
 
 clean:
-	rm -rf $(BUILD) $(KIT_DIR) build/ndec_eco1
+	rm -rf $(BUILD) $(KIT_DIR)
 
 # OWN CHECKS AND BACK END
 include scripts/checks.mk
 -include flow/backend.mk
 include flow/views.mk
-include flow/functional_eco.mk
 
 # TEST COMMAND
 # The parts run side by side; see scripts/ci_test.sh.

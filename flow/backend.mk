@@ -1,6 +1,5 @@
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 # Included by the Makefile after its own stages.
-BACKEND_THREADS = $(THREADS)
 BACKEND_OPENROAD = openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 FINAL_VIEWS = $(BUILD)/final/ndec.odb $(BUILD)/final/ndec.def $(BUILD)/final/ndec.v $(BUILD)/final/ndec.gds \
   $(BUILD)/final/ndec_ss_100C_1v60.spef $(BUILD)/final/ndec_tt_025C_1v80.spef $(BUILD)/final/ndec_ff_n40C_1v95.spef
@@ -46,9 +45,8 @@ final: eco
 # SIGN-OFF
 # The hand-off views first, then the project's own checks on the final views
 # and their planted faults beside the sign-off command, whose figures go to
-# runs/signoff.csv. The functional ECO is built beside them from the final
-# database and signed off after them in the same way. Every check runs even
-# when an earlier one fails, and the target fails if any did.
+# runs/signoff.csv. Every check runs even when an earlier one fails, and the
+# target fails if any did.
 OWN_CHECKS = own-cells own-floorplan own-targets own-xprop own-scan own-clock own-hold own-models
 FINAL_SPEF = $(BUILD)/final/ndec_{corner}.spef
 CHECK_DEPS ?= final
@@ -89,13 +87,9 @@ own-models: $(CHECK_DEPS)
 signoff: final
 	mkdir -p $(CHECKS)
 	status=0; \
-	$(MAKE) eco1-final > $(CHECKS)/eco1_flow.log 2>&1 & eco=$$!; \
 	$(MAKE) -j 3 views || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) check-faults check-own-faults > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/ndec.toml -j $(THREADS) --record || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS)/own_checks.log; \
-	wait $$eco || status=1; \
-	cat $(CHECKS)/eco1_flow.log; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status

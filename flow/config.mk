@@ -7,6 +7,9 @@ TECH_LEF = $(CELLS_REF)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF = $(CELLS_REF)/lef/sky130_fd_sc_hd.lef
 KIT_DIR = build/kit
 THREADS = 8
+# Clock tree, routing and the timing ECO. A fixed count, since the router's
+# result depends on it.
+BACKEND_THREADS = 12
 
 # SYNTHESIS
 DESIGN_JSON = design.json

@@ -71,8 +71,9 @@ foreach pattern {edf* sedf* sdf* dfxbp* dfrbp* dfsbp* dfbb* dfrtn*} {
   lappend flop_dont_use -dont_use sky130_fd_sc_hd__$pattern
 }
 
-# No adder map: the kit's fa and ha cells make slow ripple chains at ss. The
-# delay-mapping ABC script then maps the Kogge-Stone adders and the rest.
+# No adder map: the kit's fa and ha cells make slow ripple chains at ss. ABC's
+# area script then maps the Kogge-Stone adders and the rest, with no delay
+# target, and placement repair sizes the critical paths.
 dfflibmap -liberty $liberty {*}$dont_use {*}$flop_dont_use
 opt
 setundef -zero
@@ -83,7 +84,7 @@ puts $handle "set_driving_cell sky130_fd_sc_hd__buf_2"
 puts $handle "set_load 5"
 close $handle
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $liberty {*}$dont_use \
-  -constr $constraints -D 12500
+  -constr $constraints
 
 splitnets
 opt_clean -purge

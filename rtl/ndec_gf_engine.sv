@@ -178,6 +178,23 @@ module ndec_gf_engine (
     end
   end
 
+  // RUN COEFFICIENTS
+  // Taken when the start is accepted, because a ctl reset clears the register
+  // file's coefficients while the run goes on.
+  logic         coef_clk;
+  logic [255:0] run_coef;
+
+  ndec_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && start),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    run_coef <= coef;
+  end
+
   // DATAPATH
   logic        datapath_clk;
   logic [7:0]  slot_coef;
@@ -195,7 +212,7 @@ module ndec_gf_engine (
   // The accumulator takes the product alone on slot 0, so the values it
   // captures while the pipeline fills are never used.
   always_ff @(posedge datapath_clk) begin
-    slot_coef <= coef[8 * s1_slot +: 8];
+    slot_coef <= run_coef[8 * s1_slot +: 8];
     for (int lane = 0; lane < 4; lane++) begin
       product[8 * lane +: 8] <= gf_multiply(rd_data[8 * lane +: 8], slot_coef);
     end

@@ -161,6 +161,7 @@ module ndec_ldpc_ctrl #(
   logic       converged;
   logic       finish;
   logic       fetch_last;
+  logic       early_stop;               // CTRL.ldpc_early_stop for this codeword
 
   assign layer_first = (fetch_position == 4'd0);
   assign iteration_first = layer_first && (fetch_layer == 4'd0);
@@ -169,7 +170,7 @@ module ndec_ldpc_ctrl #(
   assign start_allowed = next_ready && reads_clear && spacing_met && (!iteration_first || writes_done);
   assign converged = !parity_fail && !decisions_changed;
   assign finish = iteration_first && (iteration != 4'd0) && writes_done
-                  && ((iteration == 4'(MAX_ITERATIONS)) || (early_stop_en && converged));
+                  && ((iteration == 4'(MAX_ITERATIONS)) || (early_stop && converged));
   assign issue = (state == STATE_DECODE) && (!layer_first || (start_allowed && !finish));
   assign layer_start = issue && layer_first;
 
@@ -182,6 +183,7 @@ module ndec_ldpc_ctrl #(
       iteration <= 4'd0;
       first_iteration <= 1'b1;
       read_edge <= 7'd0;
+      early_stop <= 1'b1;
     end else if (state == STATE_SETTLE) begin
       fetch_layer <= 4'd0;
       fetch_position <= 4'd0;
@@ -189,6 +191,7 @@ module ndec_ldpc_ctrl #(
       current_degree <= 5'd0;
       iteration <= 4'd0;
       first_iteration <= 1'b1;
+      early_stop <= early_stop_en;
     end else begin
       if (layer_start) begin
         since_start <= 6'd1;

@@ -195,9 +195,10 @@ module ndec_regs (
   end
 
   // HANDSHAKES
-  // While the core is in reset a ctl-side transfer is taken one cycle after
-  // its valid is seen, so the registered readies never open for a core-side
-  // address.
+  // The write readies rise only after both valids are seen, so AW and W are
+  // always taken together. While the core is in reset a ctl-side transfer is
+  // taken one cycle after its valid is seen, so the registered readies never
+  // open for a core-side address.
   logic bvalid_next;
   logic rvalid_next;
   logic write_ready_next;
@@ -206,8 +207,8 @@ module ndec_regs (
   assign bvalid_next = write_accept | (ctl_bvalid & ~ctl_bready);
   assign rvalid_next = read_accept | (ctl_rvalid & ~ctl_rready);
 
-  assign write_ready_next = ~bvalid_next
-                          & (core_rst_n | (ctl_awvalid & ctl_wvalid & ~write_accept & ~write_core_side));
+  assign write_ready_next = ~bvalid_next & ctl_awvalid & ctl_wvalid & ~write_accept
+                          & (core_rst_n | ~write_core_side);
   assign read_ready_next  = ~rvalid_next
                           & (core_rst_n | (ctl_arvalid & ~read_accept & ~read_core_side));
 

@@ -26,12 +26,6 @@ signoff run signoff/ndec.toml --only lock,design,bench,mutants,coverage -j 6 --o
   > "$LOGS/function.log" 2>&1 &
 function_pid=$!
 
-# FUNCTIONAL ECO
-# Lock, design description and bench of the patched copy of the sources.
-(make eco1-src && signoff run signoff/ndec_eco1.toml --only lock,design,bench -j 3 --out build/signoff/ci-eco1) \
-  > "$LOGS/eco1.log" 2>&1 &
-eco1_pid=$!
-
 # FLOW THROUGH GLOBAL PLACEMENT
 # ci-flow also runs signoff --early on the placed database and the floorplan and scan targets.
 make THREADS=8 ci-flow > "$LOGS/flow.log" 2>&1
@@ -44,9 +38,6 @@ record checks $?
 wait "$function_pid"
 record function $?
 
-wait "$eco1_pid"
-record eco1 $?
-
-grep -h "SIGNOFF" "$LOGS/function.log" "$LOGS/eco1.log" "$LOGS/flow.log"
+grep -h "SIGNOFF" "$LOGS/function.log" "$LOGS/flow.log"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
