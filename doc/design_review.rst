@@ -1,7 +1,7 @@
 NDEC design review
 ==================
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix that is now in the plan, and the test or run that covers it. A second reading of the plan added rows 14 to 16, and a reading of the redesigned clock tree, with a trial build on the placed design, added rows 17 to 24. A reading of the fourth tree design (cloned gates and express lines) before its first build added rows 25 to 27. A reading of the SRAM pin wires and their budget added rows 28 to 35. It was made after the wires' first trial on route-7 (runs/wires-1.rst), while the first build with them ran, not before it. Covers that come with a later stage say so.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix that is now in the plan, and the test or run that covers it. A second reading of the plan added rows 14 to 16, and a reading of the redesigned clock tree, with a trial build on the placed design, added rows 17 to 24. A reading of the fourth tree design (cloned gates and express lines) before its first build added rows 25 to 27. A reading of the SRAM pin wires and their budget added rows 28 to 35. It was made after the wires' first trial on route-7 (runs/wires-1.rst), while the first build with them ran, not before it. Covers that come with a later stage say so. Rows 42 to 44 are faults of the RTL at the control port and in how the core reads the configuration registers.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,18 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - Not changed. The first row was at most 0.0391 ns in the trial with FIXED paths.
      - The sign-off electrical check.
+   * - 42
+     - A master presents ``ctl_awvalid`` one cycle before ``ctl_wvalid``, or the data first. The readies are high, so each channel completes its handshake alone, the write is never taken, ``ctl_bvalid`` never rises and the master hangs.
+     - high
+     - ``ctl_awready`` and ``ctl_wready`` rise only after both valids have been seen high, so the address and data are always taken together.
+     - Run registers: writes with AW one and three cycles before W and with W one and three cycles before AW, each taken once with its response.
+   * - 43
+     - A ctl reset of 100 ns during a GF run with non-zero coefficients clears ``GF_COEFn`` while the engine still reads them. The words before the reset use the old coefficients and those after it zero, and the message leaves as a normal one.
+     - high
+     - The engine copies ``GF_COEFn`` when it takes the start and computes the whole run from that copy.
+     - Run has: ctl resets of the minimum length at eight points of a GF run, whose message must equal the row of the coefficients at the start.
+   * - 44
+     - ``CTRL.ldpc_early_stop`` is read at the end of every iteration. A codeword decoded with the bit at 0 meets the stop condition from iteration 3 on, and a ctl reset in iteration 6 sets the bit. Decoding stops after iteration 6, where either setting alone gives 3 or 10.
+     - medium
+     - The decoder takes the bit once per codeword, when its decoding starts. ``LEO_RATEn`` and ``CTRL.has_store`` are also read once for each page.
+     - Run leo_r12: ctl resets at five points of two decodes with ``ldpc_early_stop`` at 0, whose messages must report ten iterations.

@@ -390,7 +390,7 @@ A register in the top that launches into NDEC must be clocked at about NDEC's in
 Resets
 ------
 
-The three resets are active low. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain, so the top may drive them from any domain. Assertion and release take effect on a clock edge of that domain, two to three cycles after the pin changes. Each reset must be held low for at least 100 ns with the three clocks running, which covers three cycles of ``ctl_clk`` with margin for a metastable synchronizer stage. While a reset is in effect the interface behind it accepts nothing, and what each reset clears is given in the interface document. In scan mode the reset synchronizers are bypassed and the reset pins act directly. The tester holds every reset pin high while the chains shift.
+The three resets are active low. Each passes through a two-flop synchronizer in its own domain, which samples the pin on that domain's clock for assertion as well as release, so the top may drive them from any domain. Assertion and release take effect on a clock edge of that domain, two to three cycles after the pin changes, and a reset has no effect while its clock is stopped. At power-up the outputs (``msg_tvalid``, ``sym_tready``, ``ctl_irq``, ``ctl_bvalid``, ``ctl_rvalid``) are undefined until each clock has run three cycles with its reset low. Each reset must be held low for at least 100 ns with the three clocks running, which covers three cycles of ``ctl_clk`` with margin for a metastable synchronizer stage. While a reset is in effect the interface behind it accepts nothing, and what each reset clears is given in the interface document. In scan mode the reset synchronizers are bypassed and the reset pins act directly. The tester holds every reset pin high while the chains shift.
 
 Test
 ----

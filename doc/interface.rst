@@ -20,7 +20,7 @@ Clocks and resets
      - 40 MHz (25 ns), from the same root as ``core_clk``. Every rising edge of ``ctl_clk`` coincides with a rising edge of ``core_clk``.
    * - ``sym_clk``
      - in
-     - 65.472 MHz (15.2737 ns), asynchronous to the other two. Symbol input only.
+     - 65.472 MHz (15.2737 ns), asynchronous to the other two. Symbol input only. It may stop and restart at any time outside a reset.
    * - ``core_rst_n``
      - in
      - Active low, asynchronous to every clock.
@@ -49,9 +49,9 @@ What each reset clears:
      - The registers that hold configuration (``CTRL``, ``LEO_RATEn``, ``GF_COEFn``), ``IRQ_STATUS`` and ``IRQ_ENABLE``.
    * - ``ctl_rst_n``
      - ``CTRL``, ``LEO_RATEn``, ``GF_COEFn``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the AXI4-Lite handshakes and ``ctl_irq``. Core events that occur while it is asserted are not recorded.
-     - Core-side state. A GF run or a HAS free that was already accepted completes.
+     - Core-side state. A GF run or a HAS free that was already accepted completes, and the run uses the coefficients that ``GF_COEFn`` held when its start was accepted.
 
-While a reset is in effect the interface behind it accepts nothing: ``sym_tready`` is low until both FIFO halves are out of reset, ``msg_tvalid`` is low during a core reset, and all AXI4-Lite ready outputs are low during a ctl reset. During a core reset alone, ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` stay low for core-side addresses (0x100 to 0x1FF) until the core has left reset, and ctl-side addresses work normally. The first transfer in the cycle after a reset ends is accepted normally.
+While a reset is in effect the interface behind it accepts nothing. ``sym_tready`` is low until both FIFO halves are out of reset, and rises at the 5th or 6th ``sym_clk`` edge after the later of ``sym_rst_n`` and ``core_rst_n`` rises (at the 7th at most if a synchronizer's first stage goes metastable). ``msg_tvalid`` is low during a core reset, and all AXI4-Lite ready outputs are low during a ctl reset. During a core reset alone, ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` stay low for core-side addresses (0x100 to 0x1FF) until the core has left reset. Ctl-side addresses work normally, except that a read is then taken in the cycle after its valid is first seen, as a write always is. A transfer offered in the first cycle after a reset ends waits for its ready and is then taken like any other.
 
 Symbol input
 ------------
@@ -149,16 +149,16 @@ Each message is a header word followed by its payload words. Payload bits are pa
      - 1 when the page's CRC-24Q remainder is zero; 1 for a GF engine message.
    * - 22
      - converged
-     - LDPC only: the stop condition held in the last iteration run.
+     - LDPC only: the stop condition held in the last iteration run; 0 for other sources.
    * - 21:20
      - source
      - 0 Viterbi, 1 LDPC, 2 GF engine.
    * - 19:16
      - iterations
-     - LDPC only: iterations run, 1 to 10.
+     - LDPC only: iterations run, 1 to 10; 0 for other sources.
    * - 15:8
      - tag
-     - GF engine only: ``GF_CTRL.tag`` of the run.
+     - GF engine only: ``GF_CTRL.tag`` of the run; 0 for other sources.
    * - 7:5
      - reserved
      - 0
@@ -220,7 +220,7 @@ AXI4-Lite slave on ``ctl_clk``, 32-bit data and 12-bit byte addresses. Only full
      - out
      - Level interrupt, registered: high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 
-The slave takes one write and one read at a time. A write is accepted when ``ctl_awvalid`` and ``ctl_wvalid`` are both high, in one cycle in which ``ctl_awready`` and ``ctl_wready`` are both high, and its response follows in the next cycle. A read is accepted in a cycle with ``ctl_arvalid`` and ``ctl_arready`` high, and its data follows in the next cycle. The ready outputs stay low while a response is waiting for ``ctl_bready`` or ``ctl_rready``. A write and a read accepted in the same cycle act as if the read came first. An address that is not in the map reads 0, ignores writes, and answers SLVERR.
+The slave takes one write and one read at a time. ``ctl_awready`` and ``ctl_wready`` are one registered signal. It rises only at an edge at which ``ctl_awvalid`` and ``ctl_wvalid`` are both high and no write response remains waiting, so the address and data are always taken together, in the cycle after that edge. A master may present either channel first and must hold each valid until its handshake. The write response follows in the next cycle. A read is accepted in a cycle with ``ctl_arvalid`` and ``ctl_arready`` high, and its data follows in the next cycle. The write readies stay low while a write response waits, and ``ctl_arready`` while read data waits. A write and a read accepted in the same cycle act as if the read came first. An address that is not in the map reads 0, ignores writes, and answers SLVERR.
 
 Registers
 ---------
@@ -254,7 +254,7 @@ Addresses from 0x100 to 0x1FF are core-side: they read or act on state in the ``
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - One enable for each bit of ``IRQ_STATUS``.
+     - One enable for each bit of ``IRQ_STATUS``. A write acts on ``ctl_irq`` from the edge that accepts it.
    * - 0x010 to 0x01C
      - ``LEO_RATE0`` to ``LEO_RATE3``
      - RW
@@ -306,7 +306,9 @@ Addresses from 0x100 to 0x1FF are core-side: they read or act on state in the ``
      - 0
      - ``[0]`` busy.
 
-A refused write changes nothing, answers SLVERR and sets ``IRQ_STATUS.gf_refused``. Writes to read-only registers are ignored and answer OKAY, and reads of write-only registers return 0 with OKAY. ``GF_COEFn`` is stored on the ctl side, so a core reset leaves it unchanged. The busy bits of ``STATUS`` and ``GF_STATUS`` read 1 from the ctl cycle after a start is accepted. Reads of ``IRQ_STATUS`` show events up to the cycle before the read. An event and a write of 1 to its bit in the same cycle leave the bit set.
+Bits that the table does not name read 0 and ignore writes. A write to ``GF_COEFn`` or ``GF_CTRL`` during a run is refused whatever its strobe. A refused write changes nothing, answers SLVERR and sets ``IRQ_STATUS.gf_refused``. Writes to read-only registers with a full strobe are ignored and answer OKAY, and reads of write-only registers return 0 with OKAY. ``GF_COEFn`` is stored on the ctl side, so a core reset leaves it unchanged. The busy bits of ``STATUS`` and ``GF_STATUS`` read 1 from the ctl cycle after a start is accepted. Reads of ``IRQ_STATUS`` show events up to the cycle before the read. An event and a write of 1 to its bit in the same cycle leave the bit set.
+
+A page takes ``LEO_RATEn`` when the deinterleaver takes its first beat, and an E6-B page takes ``CTRL.has_store`` when its first word reaches the HAS store. A codeword takes ``CTRL.ldpc_early_stop`` when its decoding starts, after it has been loaded. A later write or a ctl reset acts only on pages that reach that point afterwards.
 
 Events
 ------
@@ -334,13 +336,11 @@ The ctl side takes a core event at the first ``ctl_clk`` edge after the ``core_c
 HAS store and GF engine
 -----------------------
 
-An E6-B page is a HAS page when its CRC is good, ``CTRL.has_store`` is 1, and its HAS header (page bits 14 to 37, the first 24 bits after 14 reserved bits) is neither 0xAF3BC3 (a dummy page) nor has status bits ``[23:22]`` equal to 3 ("do not use"). Such a page is written, as payload bits 14 to 461 in 14 words, into the lowest free slot, the slot's ``HAS_USED`` bit is set, and an entry with the slot and header joins the page-information FIFO. When no slot is free or the FIFO is full the page is not stored, ``HAS_DROPS`` counts it and has_drop is raised. The page's message is sent on ``msg_`` in every case.
+An E6-B page is a HAS page when its CRC is good, ``CTRL.has_store`` is 1, and its HAS header (page bits 14 to 37, the first 24 bits after 14 reserved bits, with page bit 14 as header bit 23) is neither 0xAF3BC3 (a dummy page) nor has status bits ``[23:22]`` equal to 3 ("do not use"). Such a page is written, as payload bits 14 to 461 in 14 words, into the lowest free slot, the slot's ``HAS_USED`` bit is set, and an entry with the slot and header joins the page-information FIFO. When no slot is free or the FIFO is full the page is not stored, ``HAS_DROPS`` counts it and has_drop is raised. The page's message is sent on ``msg_`` in every case.
 
 A GF run computes, for each of the 14 words w and each byte b, the sum over the 32 slots s of ``coef[s] * page[s][w].byte[b]`` in GF(256) with the polynomial x^8 + x^4 + x^3 + x^2 + 1, addition being XOR. Slots whose coefficient is 0 add nothing; the engine reads every slot, used or free. The run takes 14 x 32 reads and sends one message with the header described above. While it runs, writes to ``GF_COEFn`` and ``GF_CTRL`` are refused and ``HAS_FREE`` writes are held until the run ends, so a run always reads the pages that were stored when it started, apart from pages stored into free slots during the run. Firmware that wants a stable result gives free slots a coefficient of 0.
 
-A ``HAS_FREE`` write accepted at a ``ctl_clk`` edge reaches the core in the core cycle that ends at the next ``ctl_clk`` edge. The write frees only the slots of its mask that hold a page in that cycle. A write that is held during a GF run keeps that set of slots and frees it when the run ends. A page that is stored in the cycle in which the write reaches the core, or later while the write is held during a run, keeps its slot, its ``HAS_USED`` bit and its ``HAS_INFO`` entry. Firmware can therefore write all ones to ``HAS_FREE`` at any time to free every page stored so far.
-
-The release 1.4 layout frees the slots as written instead. With it, a held write also frees a page stored into one of its slots during the run, and a write that reaches the core in the cycle in which a page is stored into one of its slots frees that page, while the page's ``HAS_INFO`` entry stays in the FIFO. The ECO layout of release 1.5 has the behaviour described above.
+A ``HAS_FREE`` write accepted at a ``ctl_clk`` edge reaches the core in the core cycle that ends at the next ``ctl_clk`` edge. The write frees only the slots of its mask that hold a page in that cycle. A write that is held during a GF run keeps that set of slots and frees it when the run ends. A page that is stored in the cycle in which the write reaches the core, or later while the write is held during a run, keeps its slot, its ``HAS_USED`` bit and its ``HAS_INFO`` entry. A free leaves the page-information FIFO as it is, so firmware frees only slots whose ``HAS_INFO`` entries it has read, and may do that at any time. A write of all ones frees every page stored so far, and the unread entries of those pages then name free slots, which later pages may take.
 
 Where requests meet
 -------------------
@@ -366,6 +366,8 @@ Where requests meet
      - The page stays in its slot until the decoder is free. Pages are handed to decoders in the order in which they were received.
    * - Page-information FIFO full.
      - The HAS page is dropped as above.
+   * - A ``HAS_INFO`` read or a ``HAS_FREE`` reaches the core while a HAS page is being written into the store.
+     - The page's slot and the FIFO room were decided when its first word reached the store, at least 14 core cycles before has_page or has_drop. A page that was to be dropped is dropped even if the read or free makes room.
    * - A core-side access accepted in the ctl cycle in which the core enters reset.
      - It has no effect, reads 0 and answers SLVERR.
    * - ``GF_CTRL`` start while the previous GF message still waits for the arbiter.

@@ -3,7 +3,7 @@ NDEC plan
 
 NDEC is the navigation-message decoder of the GNSS receiver SoC. It takes soft symbols from the tracking engine, deinterleaves them, decodes Galileo I/NAV, F/NAV and E6-B pages with a Viterbi decoder and LEO codewords with a layered min-sum LDPC decoder, checks CRC-24Q on every page, reassembles HAS messages with a GF(256) engine, and sends decoded words to the position engine. It is built in sky130hd on the approved cell list, at 80 MHz on ``core_clk`` at ss, 1.60 V, 100 C. The ports and registers are specified in the interface document; this document gives the decoding rules, the structure and the physical plan. The Python model in model/ implements the decoding rules bit for bit, and where this text and the model disagree the text is corrected.
 
-The block is one flat level of ten SRAM macros and 66,000 to 69,000 placed cells. The first estimate was about 36,000. Synthesis gives 1.86 times that count, because the delay-oriented mapping that the LDPC lanes need at ss splits wide gates into many small cells (runs/synth-1.rst), and the scan flops, clock tree and repair buffers come on top. The design is neither padded nor cut to meet the estimate, and the count stays well inside the size limit.
+The block is one flat level of ten SRAM macros and 66,000 to 69,000 placed cells. The first estimate was about 36,000. Synthesis gives 1.86 times that count, because we keep ABC's mapping with the flow scripts' area script for its larger slack at zero wire. It has about 50% more cells than the speed script's mapping, which also meets the period (runs/synth-1.rst). The scan flops, clock tree and repair buffers come on top. The design is neither padded nor cut to meet the estimate, and the count stays well inside the size limit.
 
 Data flow
 ---------
@@ -182,7 +182,7 @@ CRC-24Q uses the polynomial 0x1864CFB, an initial value of 0, no reflection and 
      - information bits 0 to k - 25
      - k - 24 to k - 1
 
-An E6-B page's bits 0 to 13 are reserved, bits 14 to 461 are the 448-bit HAS page, and bits 14 to 37 its header. The HAS store and GF engine are specified in the interface document. GF(256) uses the polynomial 0x11D. The engine has four multipliers, one for each byte of a word, and reads the 32 slots for each of the 14 words.
+An E6-B page's bits 0 to 13 are reserved, bits 14 to 461 are the 448-bit HAS page, and bits 14 to 37 its header. The HAS store and GF engine are specified in the interface document. GF(256) uses the polynomial 0x11D. The engine has four multipliers, one for each byte of a word, and reads the 32 slots for each of the 14 words. It copies the 32 coefficients into its own registers when it takes a start and computes the run from that copy, because a ctl reset clears ``GF_COEFn`` on the ctl side.
 
 Clock domains and crossings
 ---------------------------
@@ -430,19 +430,9 @@ The restricted set-up is derived from the kit at build time. It excludes every c
 RTL freeze
 ----------
 
-The RTL is frozen at b770820. The bench covers 99.1% of its lines and 98.9% of its branches, and the first pass to GDS found nothing in it to change. From here on, an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL was frozen at b770820, and the first pass to GDS found nothing in it to change. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The last one is 5340e7b, after which the bench covers 99.1% of the lines and 98.9% of the branches.
 
 Functional ECO 1
 ----------------
 
-The HAS store frees a slot when a ``HAS_FREE`` write reaches the core, and release 1.4 frees the slots as written. A held write then frees a page stored during the GF run, and a write in the cycle of a commit frees the page just stored, while the page's ``HAS_INFO`` entry stays. ECO 1 changes this on the signed-off layout, so that a free takes only the slots that hold a page when it arrives (the interface document, "HAS store and GF engine"). In ndec_has the free mask is ANDed with ``used_mask`` where it is taken, and the commit is ordered after the free. No register is added.
-
-The frozen design's RTL and scripts stay as they are, so that make rebuilds the release database. The change is a patch in eco/ that make applies to a copy of the sources, together with the bench's new directed runs. The ECO itself works on the release's final routed database:
-
-- We synthesize the patched copy with the frozen synthesis script. Only the next state of ``u_has/used_mask`` and ``u_has/free_held`` changes (64 flops).
-- A script copies the fan-in cones of those 64 flops from the new netlist into the database. It finds the flops, the cone's leaf drivers and the pins by query, connects each flop's D pin to its new cone and removes the old gates that then drive nothing.
-- The new cells are placed in free sites near their loads with every other cell locked, in place of fill cells.
-- Only the nets whose connections changed are routed. Every other net is held as special wiring during that route, so the clock tree, the 97 SRAM pin wires and all other wires keep their shapes.
-- The frozen final script then fills the gaps and writes the database, DEF, netlist, SPEF and GDS. The hand-off views are rebuilt from them.
-
-The ECO has its own sign-off configuration with the same limits and settings, a frozen table on the release database and its own targets. We set them from the new netlist before the first run. The new cones hold 174 cells, and at most 26 buffers may be added where a leaf net gets too many loads. Each new cell takes the place of at most two fill cells and leaves at most two gaps to fill, so at most 600 cells are added and 700 removed, the old cones' 222 synthesized gates and their repair buffers included. At most 500 nets are routed again: the new cells' outputs, the 64 D nets, the leaf nets and the nets that lose loads. No cell may move or change size.
+ECO 1 was tried on release 1.4's routed database, to make the ``HAS_FREE`` change (a free takes only the slots that hold a page when it arrives) without a new layout. Its scripts and patches are kept in eco/ as they ran at commit 09c30d6, outside the build. The block is laid out from the RTL, which contains the change (the interface document, "HAS store and GF engine").

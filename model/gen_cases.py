@@ -23,6 +23,7 @@ SYM_END = "FFFFFFFFFFF"
 MSG_END = "FFFFFFFFF"
 WORD_END = "FFFFFFFF"
 GALILEO_SIGMA = 0.6
+CTL_RESET_TAG = 0x42
 
 
 class Case:
@@ -35,6 +36,7 @@ class Case:
         self.entries = []               # (description, expectation) for the listing
         self.sent = []                  # (index in model pages or None, bits sent)
         self.gf_runs = []
+        self.reset_runs = []            # GF runs that the bench crosses with a ctl reset
         self.info_reads = []
         self.notes = []
 
@@ -248,6 +250,8 @@ def case_has():
     for tag in (0x5A, 0xA7):
         coefficients = [case.rng.randrange(1, 256) if slot < 8 else 0 for slot in range(32)]
         case.gf_runs.append((coefficients, tag))
+    coefficients = [case.rng.randrange(1, 256) if slot < 4 else 0 for slot in range(32)]
+    case.reset_runs.append((coefficients, CTL_RESET_TAG))
     return case
 
 
@@ -292,7 +296,141 @@ def case_workload():
     return case
 
 
+# HAS_FREE AGAINST STORES
+# Page 0 is stored alone and freed again many times while the bench moves a HAS_FREE
+# of all ones around its store. Pages 1 to 3 then fill slots 0 to 2, a GF run starts,
+# HAS_FREE of all ones is written during it, and page 4 is stored before the run ends.
+# Page 4 then fills every other slot, each time during a run of its own.
+
+HAS_FREE_RUN_TAG = 0x3D
+HAS_FREE_UNIT_TAG = 0x3E
+ALL_SLOTS = 0xFFFFFFFF
+
+
+def case_has_free():
+    case = Case("has_free", 112, title="E6-B pages stored while HAS_FREE writes of all ones reach the core.")
+    for channel in (4, 11, 26, 38, 55):
+        add(case, describe(E6B, channel), case.galileo(E6B, channel, sigma=0.5))
+    packets = [packet_beats for _, _, packet_beats, _ in ndec_model.split_packets(case.beats)]
+    model = case.run_model([])
+    rng = case.rng
+    states = []
+    reads = []
+    notes = []
+
+    # page 0 alone, once for every trial of the bench
+    model.receive(packets[0])
+    reads.append(model.store.info_read())
+    slot = model.pages[0].has_slot
+    notes.append("Page 0 is stored in slot %d of an empty store, and HAS_INFO then reads %08X." % (slot, reads[0]))
+
+    # a free is applied before a store of the same core cycle
+    for title, free_first in (("in the store's cycle or earlier", True), ("one cycle after the store", False)):
+        trial = has.HasStore()
+        if free_first:
+            trial.free(ALL_SLOTS)
+        trial.offer(model.pages[0].has_header, [0] * has.PAGE_WORDS)
+        if not free_first:
+            trial.free(ALL_SLOTS)
+        notes.append("HAS_FREE 0x%08X reaching the core %s leaves HAS_USED 0x%08X." % (ALL_SLOTS, title, trial.used_mask))
+    model.store.free(ALL_SLOTS)
+
+    # pages 1 to 3, then a run with HAS_FREE held while page 4 is stored
+    for index in (1, 2, 3):
+        model.receive(packets[index])
+    states.append(model.store.used_mask)
+    run_coefficients = [rng.randrange(1, 256) if s < 3 else 0 for s in range(has.SLOTS)]
+    run_message = model.gf_run(run_coefficients, HAS_FREE_RUN_TAG)
+    model.store.start_run()
+    held = model.store.free(ALL_SLOTS)
+    model.receive(packets[4])
+    states.append(model.store.used_mask)
+    model.store.end_run()
+    states.append(model.store.used_mask)
+    while model.store.fifo:
+        reads.append(model.store.info_read())
+
+    # page 4 read back through a unit row
+    unit = [0] * has.SLOTS
+    unit[model.pages[4].has_slot] = 1
+    unit_message = model.gf_run(unit, HAS_FREE_UNIT_TAG)
+    _, words = ndec_model.has_payload(model.pages[4].bits)
+    assert unit_message[1:] == words
+    assert held == states[0] and states[2] == 1 << model.pages[4].has_slot
+
+    notes.append("Pages 1 to 3 fill slots 0 to 2 (HAS_USED 0x%08X). A GF run (tag 0x%02X) starts, HAS_FREE 0x%08X is "
+                 "written during it and held for slots 0x%08X, and page 4 is stored in slot %d before the run ends "
+                 "(HAS_USED 0x%08X). After the run HAS_USED is 0x%08X."
+                 % (states[0], HAS_FREE_RUN_TAG, ALL_SLOTS, held, model.pages[4].has_slot, states[1], states[2]))
+    notes.append("A second run (tag 0x%02X) with coefficient 1 for slot %d returns the HAS words of page 4."
+                 % (HAS_FREE_UNIT_TAG, model.pages[4].has_slot))
+
+    # every free slot filled during its own run, then one held free of all slots
+    filled = []
+    while model.store.used_mask != ALL_SLOTS:
+        model.store.start_run()
+        assert model.store.free(ALL_SLOTS & ~model.store.used_mask) == 0
+        model.receive(packets[4])
+        model.store.end_run()
+        filled.append(model.pages[-1].has_slot)
+        states.append(model.store.used_mask)
+        reads.append(model.store.info_read())
+    model.store.start_run()
+    held = model.store.free(ALL_SLOTS)
+    model.store.end_run()
+    states.append(model.store.used_mask)
+    notes.append("Page 4 is then stored %d more times, each time during a GF run in which HAS_FREE is written for every "
+                 "slot that holds no page. It fills slots %s and every one is kept. A last run holds HAS_FREE 0x%08X "
+                 "for slots 0x%08X, and HAS_USED is 0x%08X after it."
+                 % (len(filled), ", ".join(str(slot) for slot in filled), ALL_SLOTS, held, model.store.used_mask))
+    notes.append("HAS_INFO reads: " + ", ".join("%08X" % value for value in reads) + ".")
+    return case, model, [(run_coefficients, HAS_FREE_RUN_TAG), (unit, HAS_FREE_UNIT_TAG)], \
+        [run_message, unit_message], states, reads, notes
+
+
+def write_has_free():
+    case, model, runs, gf_messages, states, reads, notes = case_has_free()
+    prefix = os.path.join(CASES, case.name)
+    page_messages = [words for source, words in model.messages if source != ndec_model.SOURCE_GF]
+    assert all(words == page_messages[4] for words in page_messages[5:])
+    page_messages = page_messages[:5]
+    write_lines(prefix + ".sym", sym_lines(case.beats))
+    write_lines(prefix + ".msg", msg_lines(page_messages))
+    write_lines(prefix + "_gf.msg", msg_lines(gf_messages))
+    gf_lines = []
+    for coefficients, tag in runs:
+        gf_lines += ["%08X" % value for value in has.coefficient_registers(coefficients)]
+        gf_lines.append("%08X" % ((tag << 8) | 1))
+    write_lines(prefix + ".gf", gf_lines + [WORD_END])
+    write_lines(prefix + ".info", ["%08X" % value for value in reads] + [WORD_END])
+    write_lines(prefix + ".state", ["%08X" % value for value in states] + [WORD_END])
+    case.notes += notes
+    write_lines(prefix + ".txt", listing(case, model))
+
+    assert read_sym(prefix + ".sym") == case.beats
+    assert read_msg(prefix + ".msg") == page_messages
+    assert read_msg(prefix + "_gf.msg") == gf_messages
+    for page, bits in zip(model.pages, case.sent):
+        assert page.bits == bits and page.crc_ok
+    return case, model
+
+
 # WRITING AND CHECKING
+
+def gf_run_text(runs):
+    return "; ".join("0x%02X: %s" % (tag, " ".join("%08X" % v for v in has.coefficient_registers(c))) for c, tag in runs)
+
+
+def write_gf_runs(prefix, model, runs):
+    gf_lines = []
+    gf_messages = []
+    for coefficients, tag in runs:
+        gf_lines += ["%08X" % value for value in has.coefficient_registers(coefficients)]
+        gf_lines.append("%08X" % ((tag << 8) | 1))
+        gf_messages.append(model.gf_run(coefficients, tag))
+    write_lines(prefix + ".gf", gf_lines + [WORD_END])
+    write_lines(prefix + "_gf.msg", msg_lines(gf_messages))
+
 
 def write_case(case):
     model = case.run_model()
@@ -302,21 +440,17 @@ def write_case(case):
     write_lines(prefix + ".msg", msg_lines(page_messages))
 
     if case.gf_runs:
-        gf_lines = []
-        gf_messages = []
-        for coefficients, tag in case.gf_runs:
-            gf_lines += ["%08X" % value for value in has.coefficient_registers(coefficients)]
-            gf_lines.append("%08X" % ((tag << 8) | 1))
-            gf_messages.append(model.gf_run(coefficients, tag))
-        write_lines(prefix + ".gf", gf_lines + [WORD_END])
-        write_lines(prefix + "_gf.msg", msg_lines(gf_messages))
+        write_gf_runs(prefix, model, case.gf_runs)
         reads = []
         while model.store.fifo:
             reads.append(model.store.info_read())
         write_lines(prefix + ".info", ["%08X" % value for value in reads] + [WORD_END])
         case.notes.append("HAS_INFO reads in FIFO order: " + ", ".join("%08X" % v for v in reads) + ".")
-        case.notes.append("GF runs (tag, GF_COEF0..7): " + "; ".join(
-            "0x%02X: %s" % (tag, " ".join("%08X" % v for v in has.coefficient_registers(c))) for c, tag in case.gf_runs) + ".")
+        case.notes.append("GF runs (tag, GF_COEF0..7): " + gf_run_text(case.gf_runs) + ".")
+    if case.reset_runs:
+        write_gf_runs(prefix + "_reset", model, case.reset_runs)
+        case.notes.append("GF runs that a ctl reset crosses, each the row that GF_COEF0..7 held at its start "
+                          "(has_reset.gf, has_reset_gf.msg): " + gf_run_text(case.reset_runs) + ".")
     write_lines(prefix + ".txt", listing(case, model))
     check_case(case, model)
     return model
@@ -342,15 +476,19 @@ def check_case(case, model):
         assert page.message[1:] == words and header["words"] == len(words)
         assert header["crc_ok"] == (crc.crc24q(ndec_model.crc_covered(page.type, page.bits)) == 0)
 
-    if case.gf_runs:
-        gf_expected = read_msg(prefix + "_gf.msg")
-        for (coefficients, tag), words in zip(case.gf_runs, gf_expected):
+    for suffix, runs in (("", case.gf_runs), ("_reset", case.reset_runs)):
+        if not runs:
+            continue
+        gf_expected = read_msg(prefix + suffix + "_gf.msg")
+        assert len(gf_expected) == len(runs)
+        for (coefficients, tag), words in zip(runs, gf_expected):
             payload = [0] * 14
             for slot, page in enumerate(p for p in fresh.pages if p.has_slot is not None):
                 _, page_words = ndec_model.has_payload(page.bits)
                 for w in range(14):
                     payload[w] ^= has.gf_word(coefficients[slot], page_words[w])
-            assert words[1:] == payload and ndec_model.decode_header(words[0])["tag"] == tag
+            header = ndec_model.decode_header(words[0])
+            assert words[1:] == payload and header["tag"] == tag and header["crc_ok"] == 1
 
 
 def main():
@@ -362,6 +500,9 @@ def main():
         words = sum(len(words) for _, words in model.messages)
         print("%-10s %4d beats  %2d pages  %2d messages  %4d words  page_errors %d"
               % (case.name, len(case.beats), len(model.pages), len(model.messages), words, model.page_errors))
+    case, model = write_has_free()
+    print("%-10s %4d beats  %2d pages  %2d messages  HAS_USED 0x%08X at the end"
+          % (case.name, len(case.beats), len(model.pages), len(model.messages), model.store.used_mask))
     return 0
 
 

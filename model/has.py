@@ -37,6 +37,8 @@ class HasStore:
         self.drops = 0
         self.page_events = 0
         self.drop_events = 0
+        self.running = False
+        self.held = 0
 
     @property
     def used_mask(self):
@@ -66,9 +68,29 @@ class HasStore:
         return (1 << 31) | (slot << 24) | header
 
     def free(self, mask):
+        """HAS_FREE as it reaches the core: takes the slots of mask that hold a page now."""
+        taken = mask & self.used_mask
+
+        # A run holds the slots taken here, so a page stored before it ends keeps its slot.
+        if self.running:
+            self.held |= taken
+        else:
+            self.release(taken)
+        return taken
+
+    def release(self, mask):
         for slot in range(SLOTS):
             if (mask >> slot) & 1:
                 self.used[slot] = False
+
+    def start_run(self):
+        self.running = True
+
+    def end_run(self):
+        """The run's message is complete: held frees take effect."""
+        self.running = False
+        self.release(self.held)
+        self.held = 0
 
     def gf_run(self, coefficients):
         """Fourteen result words of one decoding-matrix row (32 coefficients)."""

@@ -86,6 +86,50 @@ class HasStoreTest(unittest.TestCase):
             store.info_read()
         self.assertEqual(store.info_read(), 0)
 
+    def test_free_takes_used_slots_only(self):
+        store = has.HasStore()
+        for n in range(3):
+            store.offer(0x100000 + n, [n] * 14)
+        self.assertEqual(store.free(0xFFFF_FFF6), 0b110)
+        self.assertEqual(store.used_mask, 0b001)
+        self.assertEqual(store.free(0xFFFF_FFFE), 0)
+
+        # store in the free's cycle, then one cycle after it
+        self.assertEqual(store.free(0b010), 0)
+        self.assertEqual(store.offer(0x200000, [0] * 14), 1)
+        self.assertEqual(store.used_mask, 0b011)
+        self.assertEqual(store.free(0b010), 0b010)
+        self.assertEqual(store.used_mask, 0b001)
+        self.assertEqual(len(store.fifo), 4)
+
+    def test_free_held_during_run(self):
+        store = has.HasStore()
+        for n in range(3):
+            store.offer(0x100000 + n, [n] * 14)
+        store.start_run()
+        self.assertEqual(store.free(0xFFFF_FFFF), 0b111)
+        self.assertEqual(store.used_mask, 0b111)
+        words = list(range(200, 214))
+        self.assertEqual(store.offer(0x300000, words), 3)
+        self.assertEqual(store.free(0b1_0000), 0)
+        self.assertEqual(store.used_mask, 0b1111)
+        store.end_run()
+        self.assertEqual(store.used_mask, 0b1000)
+        self.assertEqual(store.held, 0)
+        self.assertEqual([store.info_read() & 0x1FFF_FFFF for _ in range(4)],
+                         [0x100000, 0x1100001, 0x2100002, 0x3300000])
+        coefficients = [0] * 32
+        coefficients[3] = 1
+        self.assertEqual(store.gf_run(coefficients), words)
+
+        # a page stored during the run before the free reaches the core is taken by it
+        store.start_run()
+        self.assertEqual(store.offer(0x400000, [0] * 14), 0)
+        self.assertEqual(store.free(0b0001), 0b0001)
+        self.assertEqual(store.used_mask, 0b1001)
+        store.end_run()
+        self.assertEqual(store.used_mask, 0b1000)
+
 
 class ViterbiTest(unittest.TestCase):
     def test_zero_input_symbols(self):

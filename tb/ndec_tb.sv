@@ -754,6 +754,11 @@ module ndec_tb;
   end
 
   // CONTROL PORT
+  // The write readies rise at the first edge that sees both valids, so a write offered to an
+  // idle slave is accepted at the second edge after it is offered.
+  localparam int WRITE_LATENCY = 2;
+  localparam int APART_LIMIT   = 16;
+
   bit          write_busy;
   bit          read_busy;
   bit          write_aborted;
@@ -845,6 +850,84 @@ module ndec_tb;
     #(DRIVE);
     ctl_bready = 1'b0;
     write_busy = 0;
+  endtask
+
+  // Offers the address in cycle aw_cycle and the data in cycle w_cycle, counted from the
+  // first cycle. Each valid is held until its own handshake and dropped at once after it,
+  // and ctl_bready stays high, so every response is taken in the cycle it is offered.
+  task automatic ctl_write_apart(input logic [11:0] addr, input logic [31:0] data, input int aw_cycle, input int w_cycle,
+                                 output logic [1:0] resp, output int responses);
+    int          cycle;
+    longint      first;
+    longint      aw_edge;
+    longint      w_edge;
+    longint      b_edge;
+    bit          aw_take;
+    bit          w_take;
+    bit          b_take;
+    logic [1:0]  b_resp;
+    while (write_busy) @(posedge ctl_clk);
+    write_busy = 1;
+    resp = 2'bxx;
+    responses = 0;
+    ctl_align();
+    first = ctl_cycle;
+    ctl_bready = 1'b1;
+    aw_edge = -1;
+    w_edge = -1;
+    b_edge = -1;
+    cycle = 0;
+    while (b_edge < 0 ? cycle < APART_LIMIT : ctl_cycle < b_edge + 4) begin
+      ctl_awvalid = aw_edge < 0 && cycle >= aw_cycle;
+      ctl_wvalid = w_edge < 0 && cycle >= w_cycle;
+      ctl_awaddr = ctl_awvalid ? addr : 12'hFFF;
+      ctl_wdata = ctl_wvalid ? data : random32();
+      ctl_wstrb = ctl_wvalid ? 4'hF : 4'h0;
+      #(LOOK);
+      aw_take = ctl_awvalid && ctl_awready === 1'b1;
+      w_take = ctl_wvalid && ctl_wready === 1'b1;
+      b_take = ctl_bvalid === 1'b1;
+      b_resp = ctl_bresp;
+      if (ctl_bvalid !== 1'b0 && (aw_edge < 0 || w_edge < 0))
+        fail($sformatf("ctl_bvalid %b before both handshakes of the write to %h (AW %s, W %s)", ctl_bvalid, addr,
+                       aw_edge < 0 ? "waiting" : "done", w_edge < 0 ? "waiting" : "done"));
+      @(posedge ctl_clk);
+      #(DRIVE);
+      cycle++;
+      if (aw_take) aw_edge = ctl_cycle;
+      if (w_take) w_edge = ctl_cycle;
+      if ((aw_take && w_edge >= 0) || (w_take && aw_edge >= 0)) begin
+        write_accept_cycle = ctl_cycle;
+        if (addr[11:2] == IRQ_ENABLE[11:2]) begin
+          irq_enable_live = data[4:0];
+          irq_enable_cycle = ctl_cycle;
+        end
+      end
+      if (b_take) begin
+        responses++;
+        if (b_edge < 0) begin
+          b_edge = ctl_cycle;
+          resp = b_resp;
+        end
+      end
+    end
+    ctl_awvalid = 1'b0;
+    ctl_wvalid = 1'b0;
+    ctl_awaddr = 12'hFFF;
+    ctl_wstrb = 4'h0;
+    ctl_bready = 1'b0;
+    write_busy = 0;
+    $display("NOTE write to %h with AW from cycle %0d and W from cycle %0d: AW taken at edge %0d, W at %0d, %0d responses, the first at %0d",
+             addr, aw_cycle, w_cycle, aw_edge < 0 ? -1 : aw_edge - first, w_edge < 0 ? -1 : w_edge - first, responses,
+             b_edge < 0 ? -1 : b_edge - first);
+    checks++;
+    if (aw_edge < 0 || w_edge < 0)
+      fail($sformatf("write to %h with AW in cycle %0d and W in cycle %0d: handshakes AW %s, W %s after %0d ctl cycles",
+                     addr, aw_cycle, w_cycle, aw_edge < 0 ? "missing" : "done", w_edge < 0 ? "missing" : "done", APART_LIMIT));
+    checks++;
+    if (responses != 1)
+      fail($sformatf("write to %h with AW in cycle %0d and W in cycle %0d: %0d write responses within %0d ctl cycles, expected exactly one",
+                     addr, aw_cycle, w_cycle, responses, APART_LIMIT));
   endtask
 
   task automatic ctl_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
@@ -1165,6 +1248,7 @@ module ndec_tb;
     if (received[LDPC] - previous != case_messages)
       fail($sformatf("leo_full: %0d messages received, %0d expected", received[LDPC] - previous, case_messages));
     paced_leo_pass("leo_full");
+    early_stop_reset_test();
     expect_quiet_status();
   endtask
 
@@ -1379,29 +1463,62 @@ module ndec_tb;
     write_reg(IRQ_STATUS, 32'h1 << GF_DONE);
   endtask
 
+  // The read is offered zero to two cycles after the write, so that it is accepted before,
+  // with and after the write whatever the write's acceptance latency.
   task automatic race_write_read(input logic [11:0] addr, input logic [31:0] old_value, input logic [31:0] new_value,
                                  input logic [31:0] mask);
     logic [31:0] data;
     logic [1:0]  wresp;
     logic [1:0]  rresp;
-    write_reg(addr, old_value);
-    wait_ctl(random_range(0, 2));
-    fork
-      ctl_write(addr, new_value, 4'hF, wresp);
-      ctl_read(addr, data, rresp);
-    join
-    checks++;
-    if (wresp !== OKAY || rresp !== OKAY) fail($sformatf("racing write and read of %h answered %b and %b", addr, wresp, rresp));
-    if (write_accept_cycle == read_accept_cycle) begin
-      same_cycle_races++;
-      if ((data & mask) !== (old_value & mask))
-        fail($sformatf("read of %h accepted with a write in the same cycle gave %h, expected the old value %h", addr, data, old_value));
-    end else if (read_accept_cycle < write_accept_cycle) begin
-      if ((data & mask) !== (old_value & mask)) fail($sformatf("read of %h before the write gave %h, expected %h", addr, data, old_value));
-    end else begin
-      if ((data & mask) !== (new_value & mask)) fail($sformatf("read of %h after the write gave %h, expected %h", addr, data, new_value));
+    for (int lag = 0; lag < 3; lag++) begin
+      write_reg(addr, old_value);
+      wait_ctl(random_range(0, 2));
+      ctl_align();
+      fork
+        ctl_write(addr, new_value, 4'hF, wresp);
+        begin
+          if (lag > 0) wait_ctl(lag);
+          ctl_read(addr, data, rresp);
+        end
+      join
+      $display("NOTE write and read of %h offered %0d ctl cycles apart: accepted at ctl edges %0d and %0d", addr, lag,
+               write_accept_cycle, read_accept_cycle);
+      checks++;
+      if (wresp !== OKAY || rresp !== OKAY) fail($sformatf("racing write and read of %h answered %b and %b", addr, wresp, rresp));
+      if (write_accept_cycle == read_accept_cycle) begin
+        same_cycle_races++;
+        if ((data & mask) !== (old_value & mask))
+          fail($sformatf("read of %h accepted with a write in the same cycle gave %h, expected the old value %h", addr, data, old_value));
+      end else if (read_accept_cycle < write_accept_cycle) begin
+        if ((data & mask) !== (old_value & mask)) fail($sformatf("read of %h before the write gave %h, expected %h", addr, data, old_value));
+      end else begin
+        if ((data & mask) !== (new_value & mask)) fail($sformatf("read of %h after the write gave %h, expected %h", addr, data, new_value));
+      end
+      read_expect(addr, new_value, mask);
     end
-    read_expect(addr, new_value, mask);
+  endtask
+
+  // Address first and data first, one cycle apart and three apart. IRQ_ENABLE reads 0
+  // before each write and must read the written value after it.
+  task automatic write_apart_test();
+    int          aw_cycle [4];
+    int          w_cycle [4];
+    int          responses;
+    logic [1:0]  resp;
+    aw_cycle = '{0, 1, 0, 3};
+    w_cycle = '{1, 0, 3, 0};
+    for (int i = 0; i < 4; i++) begin
+      write_reg(IRQ_ENABLE, 32'h0);
+      read_expect(IRQ_ENABLE, 32'h0, '1);
+      ctl_write_apart(IRQ_ENABLE, 32'h14, aw_cycle[i], w_cycle[i], resp, responses);
+      checks++;
+      if (responses > 0 && resp !== OKAY)
+        fail($sformatf("write of 14 to IRQ_ENABLE with AW in cycle %0d and W in cycle %0d answered %b, not OKAY",
+                       aw_cycle[i], w_cycle[i], resp));
+      if (responses > 0) irq_enable_shadow = 5'h14;
+      read_expect(IRQ_ENABLE, 32'h14, '1);
+    end
+    write_reg(IRQ_ENABLE, 32'h0);
   endtask
 
   task automatic registers_test();
@@ -1452,6 +1569,9 @@ module ndec_tb;
     end
     for (int n = 0; n < 4; n++) read_expect(LEO_RATE0 + 12'(4 * n), rates[n], '1);
     for (int n = 0; n < 8; n++) read_expect(GF_COEF0 + 12'(4 * n), coefs[n], '1);
+
+    // AW AND W IN DIFFERENT CYCLES
+    write_apart_test();
 
     // ADDRESS BITS 1:0
     read_expect(ID | 12'h3, ID_VALUE, '1);
@@ -1952,23 +2072,42 @@ module ndec_tb;
   endtask
 
   // In scan mode the reset pins reach the logic without their synchronizers, so the
-  // ready outputs fall as the pins fall instead of two or three edges later.
+  // ready outputs fall as the pins fall instead of two or three edges later. A write is
+  // offered first, so that the write readies are high when the pins fall.
   task automatic scan_mode_reset_case();
+    int polls;
     $display("NOTE ctl and sym resets in scan mode at %s", now());
     wait_ctl(4);
     scan_mode = 1'b1;
     wait_ctl(2);
+    while (write_busy) wait_ctl(1);
+    write_busy = 1;
+    ctl_awaddr = LEO_RATE0;
+    ctl_wdata = RATE_TABLE;
+    ctl_wstrb = 4'hF;
+    ctl_awvalid = 1'b1;
+    ctl_wvalid = 1'b1;
+    #(LOOK);
+    polls = 0;
+    while (ctl_awready !== 1'b1 && polls < 4) begin
+      @(posedge ctl_clk);
+      #(DRIVE + LOOK);
+      polls++;
+    end
     checks++;
-    if (ctl_arready !== 1'b1 || ctl_awready !== 1'b1 || sym_tready !== 1'b1)
-      fail($sformatf("ready outputs low before the scan-mode reset: arready %b awready %b sym_tready %b",
-                     ctl_arready, ctl_awready, sym_tready));
-    #(ctl_period / 2.0);
+    if (ctl_arready !== 1'b1 || ctl_awready !== 1'b1 || ctl_wready !== 1'b1 || sym_tready !== 1'b1)
+      fail($sformatf("ready outputs low before the scan-mode reset: arready %b awready %b wready %b sym_tready %b",
+                     ctl_arready, ctl_awready, ctl_wready, sym_tready));
+    #(ctl_period / 2.0 - LOOK);
     assert_resets(0, 1, 1);
     #(LOOK);
     checks++;
-    if (ctl_arready !== 1'b0 || ctl_awready !== 1'b0 || sym_tready !== 1'b0)
-      fail($sformatf("ready outputs did not fall with the reset pins in scan mode: arready %b awready %b sym_tready %b",
-                     ctl_arready, ctl_awready, sym_tready));
+    if (ctl_arready !== 1'b0 || ctl_awready !== 1'b0 || ctl_wready !== 1'b0 || sym_tready !== 1'b0)
+      fail($sformatf("ready outputs did not fall with the reset pins in scan mode: arready %b awready %b wready %b sym_tready %b",
+                     ctl_arready, ctl_awready, ctl_wready, sym_tready));
+    ctl_awvalid = 1'b0;
+    ctl_wvalid = 1'b0;
+    write_busy = 0;
     #(MIN_RESET);
     wait_ctl(1);
     release_resets(0, 1, 0);

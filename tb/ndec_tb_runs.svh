@@ -119,6 +119,422 @@
     read_expect(IRQ_STATUS, 32'h0, 32'h1F);
   endtask
 
+  // HAS_FREE AGAINST A STORE
+  // A HAS_FREE write accepted at ctl edge e reaches the core in the core cycle that ends
+  // at edge e + 1, and has_page of a store is taken at the first ctl edge after the store's
+  // cycle. The page is kept when the write reaches the core in the store's cycle or
+  // earlier, which from the ports is a write accepted two or more ctl edges before the
+  // edge that takes has_page. Edges below are counted in core_clk edges, ctl edge n being
+  // core edge 2n - 1.
+  localparam int RACE_MIN_TRIALS = 12;
+  localparam int RACE_MAX_TRIALS = 40;
+  localparam int RACE_WATCH      = 3000;
+
+  int          msg_start_cycle [$];
+  logic [31:0] msg_start_header [$];
+  bit          msg_watch = 0;
+
+  int          race_accept [$];   // ctl edge that accepted HAS_FREE
+  int          race_take [$];     // ctl edge that took has_page
+  int          race_message [$];  // core edge at which the page's message showed on msg_tvalid
+  int          race_latency;      // ctl edges from the last beat to the edge that takes has_page
+  int          race_cases [5];    // store 2, 1, 0, -1, -2 core cycles after the strobe's cycle
+  int          race_edge_stores;
+  int          race_other;
+
+  // The core edge of each message's first word, so that a store's cycle can be told
+  // apart from its neighbour where ctl_irq cannot.
+  initial begin : message_starts
+    bit open;
+    setup();
+    open = 0;
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE + 2.0 * LOOK);
+      if (!core_rst_n) begin
+        open = 0;
+      end else begin
+        if (msg_tvalid === 1'b1 && !open) begin
+          if (msg_watch) begin
+            msg_start_cycle.push_back(int'(core_cycle));
+            msg_start_header.push_back(msg_tdata);
+          end
+          open = 1;
+        end
+        if (msg_tvalid === 1'b1 && msg_tready && msg_tlast === 1'b1) open = 0;
+      end
+    end
+  end
+
+  function automatic int ctl_edge_at_or_before(input real t);
+    return int'($floor((t - core_first_t) / ctl_period + 0.001)) + 1;
+  endfunction
+
+  // A page is stored a fixed number D of core cycles after its message starts on msg_tvalid,
+  // so has_page is taken D + 1 core edges after that start when the store's cycle ends
+  // between ctl edges and D + 2 after it when it ends on one. The smaller of the two gaps
+  // gives D once both have been seen. A third value means that the store and the message
+  // are not a fixed time apart, and the trials cannot be sorted.
+  task automatic race_sort(input bit report, output bit sorted);
+    int low;
+    int high;
+    low = 1 << 30;
+    high = -(1 << 30);
+    foreach (race_take[i]) begin
+      int gap;
+      gap = 2 * race_take[i] - 1 - race_message[i];
+      if (gap < low) low = gap;
+      if (gap > high) high = gap;
+    end
+    for (int c = 0; c < 5; c++) race_cases[c] = 0;
+    race_edge_stores = 0;
+    race_other = 0;
+    if (high != low + 1) begin
+      if (report)
+        fail($sformatf("has_page was taken %0d to %0d core edges after the page's message, expected two neighbouring values",
+                       low, high));
+      sorted = 0;
+      return;
+    end
+    foreach (race_take[i]) begin
+      int store;
+      int strobe;
+      store = race_message[i] + low - 1;
+      strobe = 2 * race_accept[i] + 1;
+      if (2 * race_take[i] - 1 - store == 2) race_edge_stores++;
+      if (store - strobe >= -2 && store - strobe <= 2) race_cases[2 - (store - strobe)]++;
+      else race_other++;
+    end
+    sorted = 1;
+  endtask
+
+  task automatic free_race_trial(input int packet, input int shift, input int plan, input logic [31:0] info);
+    int          done;
+    int          beat_edge;
+    int          planned;
+    int          take;
+    int          accept;
+    int          message;
+    int          slot;
+    logic [31:0] header;
+    logic [31:0] used;
+    logic [1:0]  resp;
+    bit          keep;
+    string       when;
+    string       fate;
+
+    wait_ctl(1);
+    done = tx_done;
+    msg_start_cycle.delete();
+    msg_start_header.delete();
+    msg_watch = 1;
+    send_packet(packet, ctl_edge_t + real'(shift) * core_period);
+    while (tx_done == done) wait_core(1);
+    beat_edge = ctl_edge_at_or_before(last_beat_t);
+    planned = race_latency > 0 ? beat_edge + race_latency + plan : -1;
+
+    take = -1;
+    accept = -1;
+    fork
+      begin
+        while (take < 0 && ctl_cycle < beat_edge + RACE_WATCH) begin
+          @(posedge ctl_clk);
+          #(DRIVE + LOOK);
+          if (ctl_irq === 1'b1) take = int'(ctl_cycle);
+        end
+      end
+      begin
+        if (planned < 0) begin
+          wait (take >= 0 || ctl_cycle >= beat_edge + RACE_WATCH);
+        end else begin
+          while (ctl_cycle < planned - WRITE_LATENCY) @(posedge ctl_clk);
+          #(DRIVE);
+        end
+        ctl_write(HAS_FREE, 32'hFFFF_FFFF, 4'hF, resp);
+        accept = int'(write_accept_cycle);
+        check(resp === OKAY, $sformatf("HAS_FREE answered %b", resp));
+        if (planned >= 0) check(accept == planned, $sformatf("HAS_FREE accepted at ctl edge %0d, planned for %0d", accept, planned));
+      end
+    join
+    check(take >= 0, "has_page never raised ctl_irq for the trial page");
+
+    // OUTCOME
+    slot = int'(info[28:24]);
+    keep = accept <= take - 2;
+    wait_ctl(2);
+    read_reg(HAS_USED, used);
+    when = accept < take ? $sformatf("%0d ctl edges before", take - accept) : $sformatf("%0d ctl edges after", accept - take);
+    if (keep) fate = "reached the core no later than the store, so the page must be kept";
+    else fate = "reached the core after the store, so the page must be freed";
+    check(used === (keep ? 32'h1 << slot : 32'h0),
+          $sformatf("HAS_USED %h with HAS_FREE accepted %s the edge that took has_page: the write %s in slot %0d",
+                    used, when, fate, slot));
+    read_expect(HAS_INFO, info, '1);
+    read_expect(IRQ_STATUS, 32'h1 << HAS_PAGE, 32'h1F);
+    write_reg(IRQ_STATUS, 32'h1 << HAS_PAGE);
+    if (used != 32'h0) write_reg(HAS_FREE, 32'hFFFF_FFFF);
+    read_expect(HAS_USED, 32'h0, '1);
+    drain("HAS_FREE trial", 200000.0, 4);
+    expect_irq(1'b0, 3, "after clearing has_page");
+    msg_watch = 0;
+
+    header = word_mem[msg_base[pkt_msg[packet]]][31:0];
+    message = -1;
+    foreach (msg_start_cycle[i]) if (msg_start_header[i] == header && message < 0) message = msg_start_cycle[i];
+    check(msg_start_cycle.size() == 1 && message >= 0,
+          $sformatf("%0d messages started during the trial, expected the page's own with header %h", msg_start_cycle.size(), header));
+    $display("NOTE HAS_FREE trial: accepted at ctl edge %0d, has_page taken at %0d, message at core edge %0d, HAS_USED %h",
+             accept, take, message, used);
+    if (take < 0 || accept < 0 || message < 0) return;
+    race_accept.push_back(accept);
+    race_take.push_back(take);
+    race_message.push_back(message);
+    if (race_latency <= 0) race_latency = take - beat_edge;
+  endtask
+
+  // Every trial stores the same page into an empty store. The first writes HAS_FREE after
+  // has_page to time the store from the last beat. The others plan the write one to three
+  // ctl edges before the expected has_page edge and start the packet zero to three core
+  // cycles after a ctl edge, until each case has been met twice. Which plan meets which
+  // case depends on the symbol clock's phase, so every plan is tried with every start.
+  task automatic free_race_sweep(input int packet, input logic [31:0] info);
+    int  trials;
+    bit  sorted;
+    bit  covered;
+    race_latency = 0;
+    race_accept.delete();
+    race_take.delete();
+    race_message.delete();
+    covered = 0;
+    for (trials = 0; trials < RACE_MAX_TRIALS && !(covered && trials >= RACE_MIN_TRIALS); trials++) begin
+      free_race_trial(packet, (trials / 3) % 4, -1 - trials % 3, info);
+      race_sort(0, sorted);
+      covered = sorted && race_cases[1] >= 2 && race_cases[2] >= 2 && race_cases[3] >= 2;
+    end
+
+    race_sort(1, sorted);
+    $display("NOTE HAS_FREE against a store, %0d trials: store one cycle after the strobe's cycle %0d, in it %0d, one cycle before it %0d; two after %0d, two before %0d, further %0d; stores ending on a ctl edge %0d",
+             trials, race_cases[1], race_cases[2], race_cases[3], race_cases[0], race_cases[4], race_other, race_edge_stores);
+    checks++;
+    if (!sorted || race_cases[1] == 0 || race_cases[2] == 0 || race_cases[3] == 0)
+      fail($sformatf("HAS_FREE trials missed a case: store one cycle after the strobe's cycle %0d times, in it %0d, one cycle before it %0d",
+                     race_cases[1], race_cases[2], race_cases[3]));
+  endtask
+
+  // HELD HAS_FREE AGAINST A STORE
+  // A GF run is started about 100 ctl cycles ahead of the store of a packet already sent,
+  // which the sweep has timed from the last beat, and HAS_FREE is written at once, so the
+  // write is held and reaches the core well before the store, which must come before the
+  // run ends. The next packet, if any, is sent once the store is seen, so that its decode
+  // overlaps the end of this run.
+  localparam int HELD_LEAD = 100;
+
+  task automatic run_across_store(inout int done, input logic [31:0] gf_ctrl, input logic [31:0] mask, input int next);
+    int beat_edge;
+    int start_at;
+    int started;
+    int freed;
+    int take;
+
+    while (tx_done == done) wait_core(1);
+    beat_edge = ctl_edge_at_or_before(last_beat_t);
+    start_at = beat_edge + race_latency - HELD_LEAD;
+    checks++;
+    if (race_latency <= HELD_LEAD || ctl_cycle >= start_at - 1)
+      fail($sformatf("no time to start the run ahead of the store (latency %0d ctl cycles)", race_latency));
+    while (ctl_cycle < start_at - 1) @(posedge ctl_clk);
+    #(DRIVE);
+
+    write_reg(GF_CTRL, gf_ctrl);
+    started = int'(write_accept_cycle);
+    write_reg(HAS_FREE, mask);
+    freed = int'(write_accept_cycle);
+    take = -1;
+    while (take < 0 && ctl_cycle < beat_edge + RACE_WATCH) begin
+      @(posedge ctl_clk);
+      #(DRIVE + LOOK);
+      if (ctl_irq === 1'b1) take = int'(ctl_cycle);
+    end
+    checks++;
+    if (take < 0 || freed > take - 3)
+      fail($sformatf("run started at ctl edge %0d, HAS_FREE %h accepted at %0d and has_page taken at %0d: the write must reach the core first",
+                     started, mask, freed, take));
+    done = tx_done;
+    if (next >= 0) send_packet(next, 0.0);
+    read_expect(GF_STATUS, 32'h1, '1);
+    read_expect(IRQ_STATUS, 32'h1 << HAS_PAGE, 32'h1F);
+  endtask
+
+  // Pages 1 to 3 fill slots 0 to 2, and page 4 is stored into slot 3 during a run that
+  // holds HAS_FREE of all ones. A second run reads slot 3 back with coefficient 1.
+  task automatic held_free_store(input int first_pkt, input int first_gf, input logic [31:0] state [64]);
+    int gf_before;
+    int done;
+    for (int p = 1; p <= 3; p++) send_packet(first_pkt + p, 0.0);
+    drain("has_free pages", 1.0e6, 20);
+    read_expect(HAS_USED, state[0], '1);
+    read_expect(IRQ_STATUS, 32'h1 << HAS_PAGE, 32'h1F);
+    write_reg(IRQ_STATUS, 32'h1 << HAS_PAGE);
+    expect_irq(1'b0, 3, "after clearing has_page");
+    for (int n = 0; n < 8; n++) write_reg(GF_COEF0 + 12'(4 * n), gf_mem[n]);
+
+    gf_before = received[GF];
+    expect_message(first_gf, 1'b0, -1.0);
+    done = tx_done;
+    send_packet(first_pkt + 4, 0.0);
+    run_across_store(done, gf_mem[8], 32'hFFFF_FFFF, -1);
+    read_expect(HAS_USED, state[1], '1);
+    checks++;
+    if (received[GF] != gf_before) fail("the GF message left before the page was stored");
+    wait_gf_idle(100);
+    drain("held HAS_FREE run", 200000.0, 20);
+    read_expect(HAS_USED, state[2], '1);
+    read_expect(IRQ_STATUS, (32'h1 << HAS_PAGE) | (32'h1 << GF_DONE), 32'h1F);
+    write_reg(IRQ_STATUS, (32'h1 << HAS_PAGE) | (32'h1 << GF_DONE));
+    for (int i = 1; i <= 4; i++) read_expect(HAS_INFO, info_mem[i], '1);
+    read_expect(HAS_INFO, 32'h0, '1);
+
+    // UNIT ROW
+    for (int n = 0; n < 8; n++) write_reg(GF_COEF0 + 12'(4 * n), gf_mem[9 + n]);
+    expect_message(first_gf + 1, 1'b0, -1.0);
+    write_reg(GF_CTRL, gf_mem[17]);
+    wait_gf_idle(100);
+    drain("unit row", 200000.0, 20);
+    read_expect(HAS_USED, state[2], '1);
+    read_expect(IRQ_STATUS, 32'h1 << GF_DONE, 32'h1F);
+    write_reg(IRQ_STATUS, 32'h1 << GF_DONE);
+  endtask
+
+  // Each free slot is filled during a run of its own, in which HAS_FREE is written for
+  // every slot that holds no page, so that a held write that took a slot it should not
+  // shows for every slot. With all slots used, a last run holds HAS_FREE of all ones.
+  task automatic held_free_fill(input int packet, input logic [31:0] state [64], input int fills);
+    logic [31:0] used;
+    int          done;
+    for (int n = 0; n < 8; n++) write_reg(GF_COEF0 + 12'(4 * n), 32'h0);
+    used = state[2];
+    done = tx_done;
+    send_packet(packet, 0.0);
+    for (int n = 0; n <= fills; n++) begin
+      logic [7:0] tag;
+      tag = 8'(8'h80 + n);
+      expect_message(gf_zero_message(tag), 1'b0, -1.0);
+      if (n < fills) begin
+        run_across_store(done, {16'h0, tag, 8'h01}, ~used, n + 1 < fills ? packet : -1);
+      end else begin
+        write_reg(GF_CTRL, {16'h0, tag, 8'h01});
+        write_reg(HAS_FREE, 32'hFFFF_FFFF);
+        read_expect(HAS_USED, used, '1);
+        read_expect(GF_STATUS, 32'h1, '1);
+      end
+      wait_gf_idle(100);
+      read_expect(HAS_USED, state[3 + n], '1);
+      if (n < fills) read_expect(HAS_INFO, info_mem[5 + n], '1);
+      read_expect(IRQ_STATUS, (n < fills ? 32'h1 << HAS_PAGE : 32'h0) | (32'h1 << GF_DONE), 32'h1F);
+      write_reg(IRQ_STATUS, (32'h1 << HAS_PAGE) | (32'h1 << GF_DONE));
+      used = state[3 + n];
+    end
+    drain("held HAS_FREE fill", 200000.0, 20);
+  endtask
+
+  task automatic has_free_test();
+    int          first_pkt;
+    int          packets;
+    int          first_msg;
+    int          messages;
+    int          first_gf;
+    int          gf_messages;
+    int          fills;
+    logic [31:0] state [64];
+
+    for (int i = 0; i < 1024; i++) begin
+      gf_mem[i] = ITEM_END;
+      info_mem[i] = ITEM_END;
+    end
+    for (int i = 0; i < 64; i++) state[i] = ITEM_END;
+    load_case("has_free", 1, first_pkt, packets, first_msg, messages);
+    load_gf_messages("has_free_gf", first_gf, gf_messages);
+    $readmemh("tests/cases/has_free.gf", gf_mem);
+    $readmemh("tests/cases/has_free.info", info_mem);
+    $readmemh("tests/cases/has_free.state", state);
+    fills = 0;
+    while (3 + fills < 63 && state[3 + fills] != 32'h0) fills++;
+    checks++;
+    if (packets != 5 || gf_messages != 2 || gf_mem[18] != ITEM_END || state[4 + fills] != ITEM_END || info_mem[5 + fills] != ITEM_END)
+      fail($sformatf("case has_free: %0d packets, %0d GF runs and %0d fills do not match its files", packets, gf_messages, fills));
+
+    write_reg(IRQ_ENABLE, 32'h1 << HAS_PAGE);
+    ready_mode = 0;
+    gap_percent = 0;
+    free_race_sweep(first_pkt, info_mem[0]);
+    held_free_store(first_pkt, first_gf, state);
+    held_free_fill(first_pkt + 4, state, fills);
+    $display("NOTE held HAS_FREE: %0d stores during runs kept, then every slot freed by one held write", fills + 1);
+    read_expect(HAS_INFO, 32'h0, '1);
+    read_expect(IRQ_STATUS, 32'h0, 32'h1F);
+    expect_quiet_status();
+  endtask
+
+  // GF RUN ACROSS A CTL RESET
+  // ctl_rst_n pulses for the minimum length at offsets across a run of a row for slots 0
+  // to 3, and the run must send the row of the coefficients held at its start, though the
+  // reset clears GF_COEFn at once. A run lasts at least 448 core cycles, so after a reset
+  // that starts by cycle 300 it still goes on: it must refuse a coefficient write and
+  // raise gf_done when it ends.
+  localparam int RESET_TRIALS = 8;
+
+  logic [31:0] reset_row [16];
+
+  task automatic gf_ctl_reset_test();
+    int          first_gf;
+    int          gf_messages;
+    int          offsets [RESET_TRIALS];
+    logic [4:0]  enable;
+    offsets = '{20, 90, 160, 230, 300, 370, 440, 520};
+    enable = irq_enable_shadow;
+    for (int i = 0; i < 16; i++) reset_row[i] = ITEM_END;
+    $readmemh("tests/cases/has_reset.gf", reset_row);
+    load_gf_messages("has_reset_gf", first_gf, gf_messages);
+    checks++;
+    if (gf_messages != 1 || reset_row[8] == ITEM_END || reset_row[9] != ITEM_END)
+      fail($sformatf("case has_reset: %0d GF messages, expected one run", gf_messages));
+
+    for (int k = 0; k < RESET_TRIALS; k++) begin
+      int  gf_before;
+      real start_t;
+      bit  running;
+      for (int n = 0; n < 8; n++) write_reg(GF_COEF0 + 12'(4 * n), reset_row[n]);
+      for (int n = 0; n < 8; n++) read_expect(GF_COEF0 + 12'(4 * n), reset_row[n], '1);
+      expect_message(first_gf, 1'b0, -1.0);
+      gf_before = received[GF];
+      write_reg(GF_CTRL, reset_row[8]);
+      start_t = core_first_t + real'(write_accept_cycle - 1) * ctl_period;
+      #(start_t + real'(offsets[k]) * core_period + DRIVE - $realtime);
+      $display("NOTE ctl reset %0d core cycles after the start of GF run %h at %s", offsets[k], reset_row[8], now());
+      pulse_resets(0, 1, 0, MIN_RESET);
+
+      // AFTER THE RESET
+      running = offsets[k] <= 300;
+      wait_ctl(1);
+      if (running) begin
+        read_expect(GF_STATUS, 32'h1, '1);
+        write_expect(GF_COEF0, 32'hFFFF_FFFF, 4'hF, SLVERR);
+      end
+      for (int n = 0; n < 8; n++) read_expect(GF_COEF0 + 12'(4 * n), 32'h0, '1);
+      wait_gf_idle(100);
+      drain("GF run across a ctl reset", 100000.0, 20);
+      checks++;
+      if (received[GF] != gf_before + 1)
+        fail($sformatf("GF run %h with a ctl reset %0d core cycles after its start: no message with the row of the coefficients at the start",
+                       reset_row[8], offsets[k]));
+      if (running) read_expect(IRQ_STATUS, (32'h1 << GF_DONE) | (32'h1 << GF_REFUSED), 32'h1F);
+      write_reg(IRQ_STATUS, 32'h1F);
+      configure(32'h3);
+      write_reg(IRQ_ENABLE, 32'(enable));
+      read_expect(IRQ_STATUS, 32'h0, 32'h1F);
+    end
+  endtask
+
   task automatic has_test();
     int          first_gf;
     int          gf_messages;
@@ -214,6 +630,9 @@
     checks++;
     if (received[GF] != gf_messages) fail($sformatf("has: %0d GF messages received, %0d expected", received[GF], gf_messages));
 
+    // GF RUN ACROSS A CTL RESET
+    gf_ctl_reset_test();
+
     // FREE THE REST
     write_reg(HAS_FREE, used);
     read_expect(HAS_USED, 32'h0, '1);
@@ -225,6 +644,9 @@
     // FULL STORE AND FULL FIFO
     has_full_test();
     expect_quiet_status();
+
+    // HAS_FREE AGAINST STORES
+    has_free_test();
   endtask
 
   // EVENT TIMING
@@ -261,7 +683,7 @@
     fall = -1;
     fork
       if (clear_at > 0) begin
-        while (ctl_cycle < base + clear_at - 1) @(posedge ctl_clk);
+        while (ctl_cycle < base + clear_at - WRITE_LATENCY) @(posedge ctl_clk);
         #(DRIVE);
         ctl_write(IRQ_STATUS, 32'h1 << GF_DONE, 4'hF, resp);
         checks++;
@@ -405,6 +827,54 @@
         fail($sformatf("%s paced codeword %0d (%0d iterations) took %0d cycles besides its decode cycles, another of rate code %0d took %0d",
                        name, k, iterations, offset, rate, paced_reference[rate]));
     end
+  endtask
+
+  // EARLY STOP ACROSS A CTL RESET
+  // With early stop off, the clean and the noisy codeword of leo_full converge early and
+  // must still run all ten iterations when a ctl reset sets CTRL.ldpc_early_stop again
+  // during their decoding. The reset is placed by the paced pass, whose cycles besides
+  // the decode cycles all come before decoding starts except for the message itself.
+  task automatic early_stop_reset_test();
+    int first_pkt;
+    int packets;
+    int first_msg;
+    int messages;
+    int packet [5];
+    int percent [5];
+    packet = '{0, 0, 0, 1, 1};
+    percent = '{10, 35, 60, 20, 50};
+    load_case("leo_full", 1, first_pkt, packets, first_msg, messages);
+    checks++;
+    if (paced_reference[0] < 0 || decode_cycles[9] == ITEM_END) begin
+      fail("early stop across a ctl reset: no paced timing of rate-1/2 codewords");
+      return;
+    end
+    for (int k = 0; k < 5; k++) begin
+      int  done;
+      int  ldpc_before;
+      int  delay;
+      real target;
+      configure(32'h2);
+      read_expect(CTRL, 32'h2, '1);
+      done = tx_done;
+      ldpc_before = received[LDPC];
+      send_packet(first_pkt + packet[k], 0.0);
+      while (tx_done == done) wait_core(1);
+      delay = paced_reference[0] + int'(decode_cycles[9]) * percent[k] / 100;
+      target = last_beat_t + real'(delay) * core_period;
+      if (target > $realtime) #(target - $realtime);
+      $display("NOTE ctl reset %0d core cycles after the last beat of leo_full codeword %0d, about %0d%% into its ten iterations",
+               delay, packet[k], percent[k]);
+      pulse_resets(0, 1, 0, MIN_RESET);
+      wait_ctl(4);
+      read_expect(CTRL, 32'h3, '1);
+      drain("early stop across a ctl reset", 1.0e6, 20);
+      checks++;
+      if (received[LDPC] != ldpc_before + 1)
+        fail($sformatf("leo_full codeword %0d with early stop off at its start and a ctl reset %0d cycles after its last beat: no message with all ten iterations",
+                       packet[k], delay));
+    end
+    configure(32'h3);
   endtask
 
   // WORKLOAD TEST
