@@ -6,7 +6,7 @@ Each release is one ``make signoff`` from synthesis with an empty build folder, 
 Release 1.5
 -----------
 
-Release 1.5 adds ECO 1 to the layout of release 1.4: a ``HAS_FREE`` write frees only the slots that hold a page when it reaches the core (doc/plan.rst, "Functional ECO 1"). The release 1.4 layout is delivered unchanged beside it. The ECO's trial on release 1.4's build, eco1-1, failed sign-off on routing and LVS (runs/eco1-1.rst), so release 1.5 has no release run yet. scripts/release is the release run's command: ``make signoff``, then the release bars of both configurations, started only when make exits with status 0.
+Release 1.5 is to carry RTL changes made after release 1.4: the write readies of the control port wait for both valids, the GF engine copies the coefficients when it takes a start, a codeword takes ``CTRL.ldpc_early_stop`` when its decoding starts, and a ``HAS_FREE`` write frees only the slots that hold a page when it reaches the core (the interface document). ECO 1 made the last change alone on release 1.4's routed database and failed sign-off on routing and LVS (runs/eco1-1.rst). The block is instead laid out anew from the changed RTL, and signoff-15 signs that layout off from a clean clone (runs/signoff-15.rst). Release 1.5 has no release run yet: the views that signoff-15 built are committed, and the release run must rebuild them in one ``make signoff`` from a clean clone of that commit, followed by ``signoff run --release`` (scripts/release).
 
 Release 1.4
 -----------

@@ -587,3 +587,23 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      -
      - ci-13.rst
 
+   * - ci-14
+     - e69528b
+     - CI after the port repairs; passed in 636 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci-14.rst
+   * - signoff-15
+     - 5340e7b (RTL and flow), 2e0dba4 (views); ``make final``, ``make views``, ``make signoff``
+     - layout from the mended RTL, SIGNOFF PASS with every own check
+     - +0.329 (extracted ss)
+     - 0
+     - +0.009 (extracted ff)
+     - 0
+     - 0
+     - 0.637
+     - signoff-15.rst
