@@ -11,3 +11,5 @@ ci-14: CI after the port repairs
    ci: 3 passed, 0 failed
 
 It took 636 s. The function part passed the bench (17 of 17 items), coverage (99.14% of lines, 98.91% of branches) and mutants: 29 of 30 caught (at least 85%) and 18 of 20 control mutants (at least 70%). The survivors are mutants 2, 98 and 107, the same three that runs/mutants-3.rst describes.
+
+CI passed again on d31ac53, the commit with signoff-15's records, in 735 s, beside the first stages of the release run of 1.5.
