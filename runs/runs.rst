@@ -607,3 +607,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      - 0.637
      - signoff-15.rst
+   * - signoff-16
+     - 2e0dba4, one ``make signoff`` from synthesis (release 1.5, layout equal to signoff-15's)
+     - sign-off SIGNOFF PASS with every own check; release bars SIGNOFF PASS
+     - +0.329 (extracted ss)
+     - 0
+     - +0.009 (extracted ff)
+     - 0
+     - 0
+     - 0.637
+     - signoff-16.rst
