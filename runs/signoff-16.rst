@@ -44,4 +44,8 @@ The netlists, the databases of placement, routing, ECO and final, the DEF, the f
 Release bars
 ------------
 
-@@BARS@@
+``signoff run signoff/ndec.toml --release -j 15 --out build/signoff-release/ndec`` from the same clone, started by hand when ``make signoff`` had ended with exit status 0 (a waiting script read make's echoed ``exit $status`` line as the end of the run and gave up, as in release 1.4's run). It took 1,943 s on the otherwise idle machine::
+
+   SIGNOFF PASS ndec: 31 passed; not applicable: frozen, levels, faults
+
+The record bar passed 16 of 16 items. This is release 1.5.

@@ -4,24 +4,24 @@ NDEC is the navigation-message decoder of a GNSS receiver SoC. It deinterleaves 
 
 ![NDEC: the ten SRAM macros, the placed cells shaded by density, and the core_clk trunk in red (signoff-15)](runs/layout.png)
 
-The layout built from 5340e7b's RTL is **signed off**: signoff-15, `make final` and then `make signoff` in a clean clone of 2e0dba4, ended SIGNOFF PASS with every own check passed (runs/signoff-15.rst). Its RTL differs from release 1.4's in four places, each with a test that fails on the old RTL:
+Release 1.5 (2e0dba4) is **signed off**. Its release run, signoff-16, one `make signoff` from synthesis in a clean clone beside the locked limits, ended SIGNOFF PASS with every own check passed, and so did its release bars (runs/signoff-16.rst). It rebuilt signoff-15's layout byte for byte. Its RTL differs from release 1.4's in four places, each with a test that fails on the old RTL:
 
 - The control port's write readies rise only after both `ctl_awvalid` and `ctl_wvalid` are seen, so a master that presents AW and W in different cycles gets its write and its response. Before, it hung.
 - The GF engine copies `GF_COEFn` when it takes a start, so a ctl reset during a run no longer sends a message that mixes two coefficient sets.
 - A codeword takes `CTRL.ldpc_early_stop` once, when its decoding starts, so a write or ctl reset during the decode no longer changes its iteration count.
 - A `HAS_FREE` write frees only the slots that hold a page when it reaches the core (the interface document, "HAS store and GF engine").
 
-The block was laid out anew from that RTL. ECO 1, which made the last change alone on release 1.4's routed database, failed sign-off (runs/eco1-1.rst); its scripts, patches, configuration and views stay in eco/ as they ran at 09c30d6, outside the build and CI. Release 1.4 (ea29b46) stays signed off for the old RTL. Release 1.5 is **not cut**: its release run must rebuild signoff-15's committed views from a clean clone in one command (runs/releases.rst).
+The block was laid out anew from that RTL. ECO 1, which made the last change alone on release 1.4's routed database, failed sign-off (runs/eco1-1.rst); its scripts, patches, configuration and views stay in eco/ as they ran at 09c30d6, outside the build and CI. Release 1.4 (ea29b46) stays signed off for the old RTL (runs/releases.rst).
 
 ## Targets and results
 
-Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup uncertainty, unless a row says otherwise. The first result column comes from signoff-15 on the commits named in its record (RTL and flow of 5340e7b, bench of e69528b, views of 2e0dba4). The release 1.4 column comes from its release run at ea29b46 (runs/signoff-14.rst). SRAM figures rest on the typical-only Liberty and are estimates.
+Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup uncertainty, unless a row says otherwise. The first result column comes from the release run of 1.5 at 2e0dba4 (runs/signoff-16.rst), whose figures equal those of signoff-15, the first build of the same commits (runs/signoff-15.rst). The release 1.4 column comes from its release run at ea29b46 (runs/signoff-14.rst). SRAM figures rest on the typical-only Liberty and are estimates.
 
-| Target | Limit | Mended RTL (2e0dba4, signoff-15) | Release 1.4 (ea29b46, signoff-14) |
+| Target | Limit | Release 1.5 (2e0dba4, signoff-16) | Release 1.4 (ea29b46, signoff-14) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock N/A in the clone, PASS on its own beside the limits) | SIGNOFF PASS, 30 passed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release bars SIGNOFF PASS, 31 passed, record 16 of 16 | SIGNOFF PASS, 30 passed |
 | Setup and hold, both modes, every corner | slack >= 0 | PASS, 42 of 42 items; setup +0.329 ns (func, ss), hold +0.009 ns (func and shift, ff) | PASS, 42 of 42 items; setup +0.280 ns (func, ss), hold +0.007 ns (func, ff) |
-| Locked limits | equal to the project's copy | PASS, 2 of 2 items (`--only lock` beside the limits; the clone had none beside it) | PASS, 2 of 2 items |
+| Locked limits | equal to the project's copy | PASS, 2 of 2 items | PASS, 2 of 2 items |
 | Final netlist against the RTL, equivalence, structure | signoff bars | PASS | PASS |
 | Crossings | signoff bar | PASS, 6 of 6 items | PASS, 6 of 6 items |
 | Hand-off views rebuilt equal to views/ | signoff bar | PASS, 9 of 9 items | PASS, 9 of 9 items |
@@ -44,11 +44,10 @@ Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 |
 | Gate simulation | every run on both netlists | 24 of 24 items | 24 of 24 items |
 
-signoff-15 took 7,529 s (2 h 5 min) in three commands: `make final` 5,195 s with clock tree, routing and ECO on twelve threads, `make views` 267 s and `make signoff` 2,067 s from synthesis to the verdict; the release run of 1.4 took 13,210 s (3 h 40 min) on eight threads throughout.
+The release run of 1.5 took 6,587 s (1 h 50 min) from synthesis to the verdict, with the clock tree, routing and ECO on twelve threads; the release run of 1.4 took 13,210 s (3 h 40 min) on eight threads throughout.
 
 ## Open items
 
-- Release 1.5 has no release run. It must be one `make signoff` from synthesis in a clean clone of the commit that holds signoff-15's views, placed beside the locked limits, followed by `scripts/release`'s bars.
 - The SRAMs' insides are not checked. They are the kit's black boxes in DRC and LVS, and their timing rests on typical-only Liberty.
 - IR drop is computed with each rail fed over all its met5 pins, not with the SoC's real bumps.
 - The cells in the notches of the macro halos are checked against the macros' abstracts, not against their own layout.
