@@ -8,8 +8,13 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC = constraints/ndec_func.sdc
 SHIFT_SDC = constraints/ndec_shift.sdc
 
-KIT_VIEWS = $(KIT_DIR)/excluded.txt $(KIT_DIR)/dont_use.txt $(wildcard $(KIT_DIR)/lib/*.lib) \
-  $(wildcard $(KIT_DIR)/sram/*)
+# The kit stage's files, named in full, so that a stage's inputs are the same
+# whether or not the kit was built when make started.
+KIT_SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_VIEWS = $(KIT_DIR)/excluded.txt $(KIT_DIR)/dont_use.txt \
+  $(foreach corner,ff_n40C_1v95 ss_100C_1v60 tt_025C_1v80,$(KIT_DIR)/lib/sky130_fd_sc_hd__$(corner).lib) \
+  $(foreach sram,$(KIT_SRAMS),$(foreach view,.lef _ff.lib _ss.lib,$(KIT_DIR)/sram/$(sram)$(view))) \
+  $(CELL_LEF)
 SETUP = flow/setup.tcl
 COMMON_SETTINGS = "$(TECH_LEF) $(CELL_LEF) $(FLOW_HOME) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)"
 
@@ -21,7 +26,7 @@ all: place
 # RESTRICTED SET-UP
 kit:
 	@$(STAGE) kit --dir $(KIT_DIR) --inputs scripts/restrict_kit.py \
-	  --settings "PDK_ROOT=$(PDK_ROOT)" --outputs $(KIT_DIR)/excluded.txt $(KIT_DIR)/dont_use.txt \
+	  --settings "PDK_ROOT=$(PDK_ROOT)" --outputs $(KIT_VIEWS) \
 	  -- python3 scripts/restrict_kit.py --out $(KIT_DIR)
 
 # SYNTHESIS

@@ -4,7 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 CELLS_REF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_REF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TECH_LEF = $(CELLS_REF)/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF = $(CELLS_REF)/lef/sky130_fd_sc_hd.lef
+# The cells' LEF is the kit's with the diode's gate area dropped, since its
+# layout has none (scripts/restrict_kit.py).
+CELL_LEF = $(KIT_DIR)/lef/sky130_fd_sc_hd.lef
 KIT_DIR = build/kit
 THREADS = 8
 # Clock tree, routing and the timing ECO. A fixed count, since the router's

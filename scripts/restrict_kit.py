@@ -111,6 +111,51 @@ def sram_lef_with_antenna(text):
     return "".join(out), added
 
 
+def cell_lef_for_antennas(text):
+    """The cells' LEF with antenna areas that match their layouts.
+
+    The kit's LEF gives the diode cell's pin an ANTENNAGATEAREA equal to its
+    diffusion, though the cell's layout holds no poly, so check_antennas
+    counted every diode as gate area as well. The copy keeps the diffusion
+    and drops that gate area from every antenna cell. Any other input pin
+    without a gate area gets 0.06 um2.
+    """
+    out = []
+    antenna_cell = False
+    in_pin = False
+    pin_lines = []
+    dropped = added = cells = 0
+    for line in text.splitlines(keepends=True):
+        if re.match(r"MACRO\s+\S+", line):
+            antenna_cell = False
+        if re.match(r"\s*CLASS\s+CORE\s+ANTENNACELL\s*;", line):
+            antenna_cell = True
+            cells += 1
+        if re.match(r"\s*PIN\s+\S+", line):
+            in_pin = True
+            pin_lines = []
+        if not in_pin:
+            out.append(line)
+            continue
+        if antenna_cell and re.match(r"\s*ANTENNAGATEAREA\s", line):
+            dropped += 1
+            continue
+        pin_lines.append(line)
+        if re.match(r"\s*END\s+\S+", line):
+            in_pin = False
+            body = "".join(pin_lines)
+            if (not antenna_cell and re.search(r"^\s*DIRECTION\s+INPUT\s*;", body, re.M)
+                    and not re.search(r"^\s*ANTENNAGATEAREA\s", body, re.M)):
+                for index, pin_line in enumerate(pin_lines):
+                    if re.match(r"\s*DIRECTION\s+INPUT\s*;", pin_line):
+                        indent = re.match(r"\s*", pin_line).group(0)
+                        pin_lines.insert(index + 1, f"{indent}ANTENNAGATEAREA 0.06 ;\n")
+                        added += 1
+                        break
+            out.extend(pin_lines)
+    return "".join(out), cells, dropped, added
+
+
 def write(path, text, generator_line):
     os.makedirs(os.path.dirname(path), exist_ok=True)
     with open(path, "w") as handle:
@@ -178,6 +223,15 @@ def main():
         if added == 0:
             sys.exit(f"restrict_kit: no input pin found in {sram}.lef")
         write(os.path.join(args.out, "sram", f"{sram}.lef"), text, f"# {generated}\n")
+
+    # CELL LEF
+    with open(os.path.join(args.pdk, "libs.ref", "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef")) as handle:
+        text, cells, dropped, added = cell_lef_for_antennas(handle.read())
+    if cells == 0 or dropped == 0:
+        sys.exit("restrict_kit: no antenna cell with a gate area found in the cells' LEF")
+    write(os.path.join(args.out, "lef", "sky130_fd_sc_hd.lef"), text, f"# {generated}\n")
+    print(f"restrict_kit: cells' LEF: gate area dropped from {dropped} pins of {cells} antenna cells, "
+          f"0.06 um2 given to {added} input pins")
 
     counts = {}
     for reason in excluded.values():

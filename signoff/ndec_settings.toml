@@ -42,14 +42,25 @@ output_ns = [0.0, 10.0]
 [decks]
 density = true
 
+# KIT VIEWS WITH ANTENNA AREAS
+# The flow's run-time copies (scripts/restrict_kit.py), so that the antenna
+# check reads the gate areas the flow repaired against: every SRAM input pin
+# has 0.06 um2, and the diode cell, whose layout has no poly, has none.
+[platform]
+lef = ["$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef",
+  "build/kit/lef/sky130_fd_sc_hd.lef"]
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kit/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

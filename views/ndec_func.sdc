@@ -30,8 +30,8 @@ set_load 0.020 [get_ports *]
 # SYMBOL INPUT
 # Budgets of sym_clk count from the register nearest its mean clock arrival at every
 # corner, as at_mean_arrival of the sign-off set-up chose it on this layout. Mean arrival:
-# 2.040 ns at ss_100C_1v60, 1.136 ns at tt_025C_1v80, 0.765 ns at ff_n40C_1v95. The register is at most 0.001 ns from it.
-set sym_side [list -clock sym_clk -reference_pin [get_pins {u_sym_in/memory[6][40]$_DFFE_PP_/CLK}]]
+# 2.048 ns at ss_100C_1v60, 1.141 ns at tt_025C_1v80, 0.767 ns at ff_n40C_1v95. The register is at most 0.003 ns from it.
+set sym_side [list -clock sym_clk -reference_pin [get_pins {u_sym_in/hold_word[24]$_DFFE_PP_/CLK}]]
 set_input_delay {*}$sym_side -max 6.9 [get_ports {sym_tdata[*] sym_tuser[*] sym_tlast sym_tvalid}]
 set_input_delay {*}$sym_side -min 0.0 [get_ports {sym_tdata[*] sym_tuser[*] sym_tlast sym_tvalid}]
 set_output_delay {*}$sym_side -max 6.9 [get_ports sym_tready]
@@ -40,7 +40,7 @@ set_output_delay {*}$sym_side -min 0.0 [get_ports sym_tready]
 # MESSAGE OUTPUT
 # Budgets of core_clk count from the register nearest its mean clock arrival at every
 # corner, as at_mean_arrival of the sign-off set-up chose it on this layout. Mean arrival:
-# 3.121 ns at ss_100C_1v60, 1.736 ns at tt_025C_1v80, 1.161 ns at ff_n40C_1v95. The register is at most 0.003 ns from it.
+# 3.114 ns at ss_100C_1v60, 1.732 ns at tt_025C_1v80, 1.159 ns at ff_n40C_1v95. The register is at most 0.004 ns from it.
 set core_side [list -clock core_clk -reference_pin [get_pins {u_deint/pending_nibble[2]$_DFFE_PP_/CLK}]]
 set_output_delay {*}$core_side -max 5.6 [get_ports {msg_tdata[*] msg_tlast msg_tvalid}]
 set_output_delay {*}$core_side -min 0.0 [get_ports {msg_tdata[*] msg_tlast msg_tvalid}]
@@ -50,8 +50,8 @@ set_input_delay {*}$core_side -min 0.0 [get_ports msg_tready]
 # CONTROL PORT
 # Budgets of ctl_clk count from the register nearest its mean clock arrival at every
 # corner, as at_mean_arrival of the sign-off set-up chose it on this layout. Mean arrival:
-# 3.104 ns at ss_100C_1v60, 1.752 ns at tt_025C_1v80, 1.169 ns at ff_n40C_1v95. The register is at most 0.006 ns from it.
-set ctl_side [list -clock ctl_clk -reference_pin [get_pins {u_ctl/u_regs/gf_coef[109]$_DFFE_PN0P_/CLK}]]
+# 3.107 ns at ss_100C_1v60, 1.754 ns at tt_025C_1v80, 1.170 ns at ff_n40C_1v95. The register is at most 0.003 ns from it.
+set ctl_side [list -clock ctl_clk -reference_pin [get_pins {u_ctl/u_regs/gf_coef[212]$_DFFE_PN0P_/CLK}]]
 set ctl_inputs [get_ports {ctl_awaddr[*] ctl_awvalid ctl_wdata[*] ctl_wstrb[*] ctl_wvalid ctl_bready
   ctl_araddr[*] ctl_arvalid ctl_rready}]
 set ctl_outputs [get_ports {ctl_awready ctl_wready ctl_bresp[*] ctl_bvalid ctl_arready ctl_rdata[*]
