@@ -139,7 +139,7 @@ The supply pins are the block's met5 straps, ``VPWR`` and ``VGND``, horizontal a
 
 The LEF obstructs li1 and met1 to met4 over the whole outline. On met3 it leaves each pin and one track pitch (0.68 um) around it open, so that the top's wire reaches the pin on met3 from outside the outline. met5 is free except for the supply straps. The top therefore routes nothing over the block except its own met5 supply straps, which overlap the block's. Signals of the top must not use met5 over the block, because met5 carries only power in the SoC.
 
-Each signal pin carries the gate area (ANTENNAGATEAREA, 122 pins) and the diffusion area (ANTENNADIFFAREA, 89 pins) of the kit's cells that the block joins to it, so that the top's antenna check sees the input buffers, the output drivers and the block's own antenna diodes. The metal inside the block is not given as partial area.
+Each signal pin carries the gate area (ANTENNAGATEAREA, 122 pins) and the diffusion area (ANTENNADIFFAREA, 89 pins) of the kit's cells that the block joins to it, so that the top's antenna check sees the input buffers, the output drivers and the block's own antenna diodes. A diode counts as diffusion only, because its layout has no gate. The metal inside the block is not given as partial area.
 
 Static IR drop is held to 3% per rail inside the block, as the block's own share, with every SRAM macro counted at 5 mW (an estimate) and each rail fed at its met5 pins. The release run (signoff-13) gives 0.045% (0.818 mV) on VPWR and 0.053% (0.958 mV) on VGND. The block drew 151.2 mW on the testbench's workload in the functional mode at tt, of which 82.1 mW is the SRAM macros (an estimate) and 23.2 mW the clock network (signoff-13). The top's drop comes on top of the block's and must be budgeted there.
 

@@ -414,6 +414,13 @@ Power
 
 met1 follow-pin rails, met4 vertical straps and met5 horizontal straps at the SoC top's met5 pitch (27.2 um with 1.6 um straps). met5 forms the block's supply pins. Macros join the grid through met5 straps over their met4 supply pins. Static IR drop is at most 3% per rail with 5 mW counted for every macro.
 
+Antennas
+--------
+
+The technology LEF's rules on met1 to met4 bound the side area of one layer's metal over the gate area that it joins, where only what is joined through that layer and the ones below counts. The limit grows with the diffusion joined the same way: 400 with none, 2,774 with one diode_2 (0.4347 um2) and 400 more for each further um2. The kit's cell LEF gives the diode's pin a gate area equal to its diffusion, although the diode's layout has no poly. check_antennas then counts each diode as a gate too, and a small gate behind one diode reads at about a quarter of its true ratio. The flow and the sign-off therefore read a run-time copy of the cell LEF in which the diode has no gate area, and SRAM copies that give each input pin 0.06 um2, since the macros' LEFs have no antenna values (scripts/restrict_kit.py).
+
+The routing stage repairs after global routing, with jumpers first and then diodes, to 70% of each limit, and after each detailed route it runs up to three more rounds of diodes. The ECO stage repeats those rounds after its own detailed route. The metal and gates inside the SRAMs are seen only through the 0.06 um2 of their LEF copies.
+
 Timing budgets
 --------------
 
