@@ -232,3 +232,8 @@ The plan was reviewed before design work by reading it against the requirements 
      - medium
      - The decoder takes the bit once per codeword, when its decoding starts. ``LEO_RATEn`` and ``CTRL.has_store`` are also read once for each page.
      - Run leo_r12: ctl resets at five points of two decodes with ``ldpc_early_stop`` at 0, whose messages must report ten iterations.
+   * - 45
+     - The kit's cell LEF gives the antenna diode's pin a gate area equal to its diffusion, though its layout has no poly. check_antennas counts each diode as a gate, so the repair stops early and a small gate behind one diode reads at about a quarter of its true ratio. Release 1.5's layout has 26 to 31 nets over the limit that neither the flow nor the sign-off reported.
+     - high
+     - The flow and the sign-off read a run-time copy of the cell LEF without the diode's gate area, and the repair runs against it.
+     - check_antennas on the final database with that LEF, the sign-off's routing check that the database's cells are that LEF's, and scripts/check_gds_antennas on the GDS.

@@ -47,7 +47,7 @@ final: eco
 # and their planted faults beside the sign-off command, whose figures go to
 # runs/signoff.csv. Every check runs even when an earlier one fails, and the
 # target fails if any did.
-OWN_CHECKS = own-cells own-floorplan own-targets own-xprop own-scan own-clock own-hold own-models
+OWN_CHECKS = own-cells own-floorplan own-targets own-xprop own-scan own-clock own-hold own-models own-antennas
 FINAL_SPEF = $(BUILD)/final/ndec_{corner}.spef
 CHECK_DEPS ?= final
 XPROP_RTL ?=
@@ -83,6 +83,12 @@ own-hold: $(CHECK_DEPS)
 own-models: $(CHECK_DEPS)
 	python3 scripts/check_models --views $(VIEWS) --final $(BUILD)/final --kit $(KIT_DIR) \
 	  --work $(CHECKS)/models --jobs 4 --threads 2
+
+# Antenna ratios measured on the GDS, with the metal and gates inside the
+# cells and SRAMs, which check_antennas reads only from the LEF.
+own-antennas: $(CHECK_DEPS)
+	python3 scripts/check_gds_antennas --gds $(BUILD)/final/ndec.gds --def $(BUILD)/final/ndec.def \
+	  --report $(CHECKS)/gds_antennas.rpt --threads 2
 
 signoff: final
 	mkdir -p $(CHECKS)

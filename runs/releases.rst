@@ -6,6 +6,9 @@ Each release is one ``make signoff`` from synthesis with an empty build folder, 
 Release 1.5
 -----------
 
+Release 1.5 is withdrawn. Once the antenna diode counts as diffusion only, as its layout has no gate, its layout breaks the antenna rule on 31 nets by check_antennas and on 26 by the GDS check, the worst at 5,249 against 2,774 on met3 (runs/signoff-17.rst). The layout of 366e54d, from the same RTL, passes both and is signed off (signoff-17), but no release run has been made on it.
+
+
 Release 1.5 carries RTL changes made after release 1.4: the write readies of the control port wait for both valids, the GF engine copies the coefficients when it takes a start, a codeword takes ``CTRL.ldpc_early_stop`` when its decoding starts, and a ``HAS_FREE`` write frees only the slots that hold a page when it reaches the core (the interface document). ECO 1 made the last change alone on release 1.4's routed database and failed sign-off on routing and LVS (runs/eco1-1.rst). The block is instead laid out anew from the changed RTL, and signoff-15 signed that layout off from a clean clone (runs/signoff-15.rst). Release 1.5 (2e0dba4) is signed off. Its release run, signoff-16, was one ``make signoff`` from synthesis in a clean clone of 2e0dba4 beside the locked limits. It ended SIGNOFF PASS with 30 checks passed and nothing pending, every own check passed, and ``signoff run signoff/ndec.toml --release`` on its result also ended SIGNOFF PASS (31 passed, record 16 of 16; runs/signoff-16.rst). Every database, the DEF, the netlists and the views equal signoff-15's byte for byte. The release run took 6,587 s (1 h 50 min) from synthesis to the verdict.
 
 Release 1.4

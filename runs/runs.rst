@@ -617,3 +617,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      - 0.637
      - signoff-16.rst
+   * - signoff-17
+     - 48b26d0 and 366e54d, the antenna check with the diode's true areas (release 1.5's RTL)
+     - sign-off SIGNOFF PASS with every own check, the GDS antenna check included
+     - +0.292 (extracted ss)
+     - 0
+     - +0.047 (extracted ff)
+     - 0
+     - 0
+     - 0.640
+     - signoff-17.rst
