@@ -627,3 +627,13 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 with id
      - 0
      - 0.640
      - signoff-17.rst
+   * - ci-15
+     - 366e54d, 7c3226a
+     - CI passed, 612 s and 639 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci-15.rst

@@ -17,7 +17,11 @@ Commands, in a clean clone beside the locked limits with ``build`` linked to an 
 
    SIGNOFF PASS ndec: 30 passed; not applicable: frozen, levels, faults, record
 
-Every own check passed, and each of the 17 planted faults was caught.
+Every own check passed, and each of the 17 planted faults was caught. The release bars on the same build ended::
+
+   SIGNOFF PASS ndec: 31 passed; not applicable: frozen, levels, faults
+
+with record 16 of 16 items.
 
 The check on the previous layout
 --------------------------------

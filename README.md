@@ -14,7 +14,7 @@ Figures are at ss_100C_1v60 on extracted parasitics with 5% OCV and 0.4 ns setup
 
 | Target | Limit | 366e54d, signoff-17 | Release 1.5, withdrawn (2e0dba4, signoff-16) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release bars BARS | SIGNOFF PASS, 30 passed; release bars SIGNOFF PASS, 31 passed, record 16 of 16 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release bars SIGNOFF PASS, 31 passed, record 16 of 16 | SIGNOFF PASS, 30 passed; release bars SIGNOFF PASS, 31 passed, record 16 of 16 |
 | Setup and hold, both modes, every corner | slack >= 0 | PASS, 42 of 42 items; setup +0.292 ns (func, ss), hold +0.047 ns (func and shift, ff) | PASS, 42 of 42 items; setup +0.329 ns (func, ss), hold +0.009 ns (func and shift, ff) |
 | Locked limits | equal to the project's copy | PASS, 2 of 2 items | PASS, 2 of 2 items |
 | Final netlist against the RTL, equivalence, structure | signoff bars | PASS | PASS |
@@ -67,7 +67,7 @@ signoff-17's `make final` took 6,250 s with the clock tree, routing and ECO on t
 | `make check-faults check-own-faults` | Shows each of the project's own checks failing on a planted fault. |
 | `python3 model/selftest.py` | Self-test of the reference model. |
 
-Each stage reruns only when the content of its inputs changes; the thread count is part of a stage's command, and make uses eight, or twelve for the clock tree, routing, ECO and final views. `make test` took 636 s from a clean clone of e69528b with an empty HOME, beside signoff-15's detailed route (runs/ci-14.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
+Each stage reruns only when the content of its inputs changes; the thread count is part of a stage's command, and make uses eight, or twelve for the clock tree, routing, ECO and final views. `make test` took 639 s from a clean clone of 7c3226a with an empty HOME, beside signoff-17's release bars (runs/ci-15.rst). `build/` is a link to a folder under /var/cache that each checkout makes by hand (CI makes its own).
 
 The project's own checks stand beside the sign-off command for what it does not measure: the scan shift through every chain (scripts/scan_shift), the four-state reset simulation in Icarus (scripts/xprop_check), clock latency, skew and tree slew at every corner and mode (scripts/check_clock), the share of hold buffers (scripts/check_hold_share.tcl), the starting utilization (scripts/check_floorplan.tcl), the excluded cells in every netlist (scripts/check_cells) and the floorplan, pin and chain targets (scripts/check_targets.tcl), the accuracy of every delivered Liberty model against flat timing of the routed block (scripts/check_models), and the antenna ratios on the GDS with the metal and gates inside the cells and SRAMs (scripts/check_gds_antennas). Each but the last is seen to fail on a planted input in `make check-faults check-own-faults`; the GDS check was seen to fail on release 1.5's layout.
 
